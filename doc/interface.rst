@@ -76,8 +76,11 @@ bridge. The two clocks are asynchronous, and ``clk`` must run whenever
 
 Both resets are asserted and released asynchronously at the pins. Each passes a
 two-stage synchronizer in its own clock domain, and the logic behind it is reset
-synchronously. The minimum lengths below cover the synchronizer, one cycle of
-reset for every register, and the clearing of the clock-crossing handshake.
+synchronously. The minimum lengths below cover the synchronizer and one cycle of
+reset for every register. The core side of the APB handshake has no reset. It
+follows the bridge's request, so a core reset need not outlast an APB access,
+and the handshake settles once ``presetn`` has been applied. Both resets must
+therefore be applied at power-up, with both clocks running.
 
 .. table:: Resets
 
@@ -137,8 +140,8 @@ Lane ``i`` transfers a request on a rising edge of ``clk`` at which
 ``req_valid[i]`` and ``req_ready[i]`` are both 1. ``req_ready`` depends on no
 input of the same cycle. A lane accepts one request per cycle while it has a
 free entry in its two-entry buffer, so every lane can transfer in every cycle
-when nothing downstream is blocked. ``req_ready`` is 0 while STATUS.BUSY is 1
-(section 8) and while STATUS.ARRAY_VALID is 0. A request is not required to
+when nothing downstream is blocked. ``req_ready`` is 0 while a command holds
+the ingress closed (section 8.1) and while STATUS.ARRAY_VALID is 0. A request is not required to
 stay valid after it has been offered, and ``req_ready`` may fall while
 ``req_valid`` is 1.
 
@@ -283,7 +286,7 @@ unmapped. The register map is given below.
    0x004    STATUS          R/W1C   0x0000_0000   State and sticky drop bits
    0x008    CONFIG          R/W     0x0000_0000   Mode (final revision only)
    0x00C    VERTEX_BASE     R/W     0x0000_0000   Window base, bits [31:13]
-   0x010    UPDATE_COUNT    R       0x0000_0000   Updates that entered a bank
+   0x010    UPDATE_COUNT    R       0x0000_0000   Updates that passed the ingress checks
    0x014    WINNER_COUNT    R       0x0000_0000   Winners sent at egress
    0x018    MERGE_COUNT     R       0x0000_0000   Updates merged into a waiting one
    0x01C    ID              R       see below     Block identifier and revision
@@ -355,11 +358,11 @@ included. A write of COUNT_CLEAR alone is accepted at any time.
 -----------------------
 
 CLEAR, DRAIN, and writes of CONFIG and VERTEX_BASE take effect at a quiescent
-point. The accepted write sets STATUS.BUSY. From the next cycle ``req_ready``
-is 0 on every lane. The block then waits until no request is buffered, no
-update or write is in flight and every winner has left the egress ports. A
-request transferred in the cycle of the write is applied before the quiescent
-point. Reads of CONFIG and VERTEX_BASE return the value in use, which is the
+point. The accepted write sets STATUS.BUSY, and ``req_ready`` falls on every
+lane at most two cycles later. The block then waits until no request is
+buffered, no update or write is in flight and every winner has left the egress
+ports. A request transferred before ``req_ready`` fell is applied before the
+quiescent point. ``req_ready`` rises again at most two cycles after BUSY falls. Reads of CONFIG and VERTEX_BASE return the value in use, which is the
 new value once BUSY has fallen.
 
 8.2 CLEAR
