@@ -119,8 +119,10 @@ therefore 0 in every cycle in which the logic behind them is in reset.
 3.4 APB reset (``presetn``)
 ---------------------------
 
-- While the synchronized ``presetn`` is low, ``pready`` and ``pslverr`` are 0
-  and ``prdata`` is 0. No access completes.
+- While the bridge is in reset, ``pready``, ``pslverr`` and ``prdata`` are 0,
+  and no access completes. The bridge enters reset three ``pclk`` edges after
+  ``presetn`` falls at the latest, and leaves it three edges after ``presetn``
+  rises at the latest.
 - An access that had been passed to the core before the reset took effect may
   or may not be performed. Its response is lost. The order is free.
 - After the release, the bridge starts a transfer on the first ``pclk`` edge at
