@@ -101,7 +101,11 @@ asserted together or in either order.
 
 The ports of the core take the synchronized reset one cycle before the rest of
 the core and leave it one cycle after. ``req_ready`` and ``out_valid`` are
-therefore 0 in every cycle in which the logic behind them is in reset.
+therefore 0 in every cycle in which the logic behind them is in reset. Counted
+in rising edges of ``clk``, a transfer can still complete at the first three
+edges after ``rst_n`` falls. ``req_ready`` and ``out_valid`` are 0 from the
+fourth edge after the fall to the fifth edge after the rise. The synchronizer
+can add one edge at each end when ``rst_n`` changes close to an edge.
 
 - Every update in flight is discarded, including winners that have not left the
   egress ports. Some of these updates may already have written the parent
@@ -120,9 +124,9 @@ therefore 0 in every cycle in which the logic behind them is in reset.
 ---------------------------
 
 - While the bridge is in reset, ``pready``, ``pslverr`` and ``prdata`` are 0,
-  and no access completes. The bridge enters reset three ``pclk`` edges after
-  ``presetn`` falls at the latest, and leaves it three edges after ``presetn``
-  rises at the latest.
+  and no access completes. Counted in rising edges of ``pclk``, this holds from
+  the fourth edge after ``presetn`` falls to the third edge after it rises, with
+  one more edge at each end when ``presetn`` changes close to an edge.
 - An access that had been passed to the core before the reset took effect may
   or may not be performed. Its response is lost. The order is free.
 - After the release, the bridge starts a transfer on the first ``pclk`` edge at
@@ -370,8 +374,8 @@ new value once BUSY has fallen.
 8.2 CLEAR
 ---------
 
-At the quiescent point, all ones is written to every word of the array, and
-STATUS.ARRAY_VALID is set. BUSY and CLEARING then fall, and ingress resumes.
+At the quiescent point, all ones is written to every word of the array. Once
+the last row is written, STATUS.ARRAY_VALID is set. BUSY and CLEARING then fall, and ingress resumes.
 CLEAR takes about 256 cycles after the quiescent point. The counters are not
 changed.
 
