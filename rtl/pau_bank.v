@@ -405,11 +405,18 @@ module pau_bank #(
     assign queue_front = queue_word[WORD_BITS*queue_head +: WORD_BITS];
     assign send_word   = queue_empty ? result_word : queue_front;
 
-    always @(posedge bank_clk) begin
-        if (queue_push) begin
-            queue_word[WORD_BITS*queue_tail +: WORD_BITS] <= result_word;
+    // Each entry is written under its own decoded enable. A part-select on
+    // the left with a variable offset reaches the Yosys-written netlist as a
+    // select at a negative offset, which Verilator evaluates wrongly.
+    generate
+        for (index = 0; index < WINNER_DEPTH; index = index + 1) begin : g_queue
+            always @(posedge bank_clk) begin
+                if (queue_push & (queue_tail == index)) begin
+                    queue_word[WORD_BITS*index +: WORD_BITS] <= result_word;
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge bank_clk) begin
         if (core_reset) begin
