@@ -41,7 +41,7 @@ module pau (
     output wire [15:0]  scan_out
 );
 
-    localparam integer MERGE_DEPTH = 4;
+    localparam integer MERGE_DEPTH = 2;
     localparam integer EAST_DEPTH  = 2;
 
     // -----------------------------------------------------------------------
