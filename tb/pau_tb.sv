@@ -26,6 +26,15 @@ module pau_tb;
   localparam int          OUT_LANES     = 4;
   localparam int          WORDS         = 8192;
   localparam int          APB_TIMEOUT   = 200;
+
+  // The top may set its merge depth anywhere from 2 to 6. Cases sized by the
+  // depth take the largest or run once for each.
+  localparam int          DEPTH_LOW     = 2;
+  localparam int          DEPTH_HIGH    = 6;
+
+  // Winners of one bank that fill a stalled lane's output buffer, the bank's
+  // east queue and its winner queue, after which the bank stops reading
+  localparam int          PATH_WINNERS  = 8;
   localparam int          MAX_ERRORS    = 20;
 
   localparam int          EGRESS_ON     = 0;
@@ -103,6 +112,15 @@ module pau_tb;
   bit     checks_on;
   longint cycle;
   int     errors;
+
+  // Reset monitor state
+  int     core_fall_edges;
+  int     core_rise_edges;
+  bit     core_window;
+  int     apb_fall_edges;
+  int     apb_rise_edges;
+  bit     apb_window;
+  longint core_resets;
 
   // -------------------------------------------------------------------------
   // Random numbers
@@ -246,6 +264,8 @@ module pau_tb;
   longint      commit_cycle;
   bit          guard_invalid;
   bit          expect_blocked;
+  bit          clear_owed;
+  longint      early_ready_cycle;
   bit          expect_busy;
 
   logic [31:0] probe_vertex;
@@ -326,6 +346,11 @@ module pau_tb;
     logic [31:0]  parent;
 
     taken = checks_on ? (drive_valid & req_ready) : 8'h00;
+
+    // guard_invalid ends when the CLEAR write is taken. Until STATUS shows the
+    // CLEAR complete, the first req_ready is kept for the reads to judge.
+    if (checks_on && clear_owed && !core_window && req_ready != 8'h00 && early_ready_cycle < 0)
+      early_ready_cycle = cycle;
 
     // Port rules
     if (checks_on && req_ready != 8'h00) begin
@@ -417,6 +442,7 @@ module pau_tb;
     end else begin
       complaint = model.take_winner(lane, vertex, parent);
       winners_seen++;
+      note_sighting(lane, vertex, parent);
       if (probe_armed && vertex == probe_vertex)
         probe_out_cycle = cycle;
     end
@@ -470,6 +496,91 @@ module pau_tb;
   end
 
   // -------------------------------------------------------------------------
+  // Watched vertices
+  // -------------------------------------------------------------------------
+  // The model accepts any candidate that a later one may have merged away.
+  // Directed cases whose updates are known to be applied one by one list
+  // every winner of a few vertices here and demand the exact sequence.
+  typedef logic [31:0] parent_list_t [$];
+
+  typedef struct packed {
+    logic [31:0] vertex;
+    logic [1:0]  lane;
+    logic [31:0] parent;
+  } sighting_t;
+
+  logic [31:0] watched   [$];
+  sighting_t   sightings [$];
+
+  function automatic void note_sighting(input int lane, input logic [31:0] vertex, input logic [31:0] parent);
+    foreach (watched[k])
+      if (watched[k] == vertex) begin
+        sightings.push_back({vertex, 2'(lane), parent});
+        break;
+      end
+  endfunction
+
+  function automatic void watch(input logic [31:0] vertex);
+    watched.push_back(vertex);
+  endfunction
+
+  function automatic void watch_reset();
+    watched.delete();
+    sightings.delete();
+  endfunction
+
+  function automatic string list_text(input parent_list_t parents);
+    string text;
+
+    if (parents.size() == 0)
+      return "none";
+    text = "";
+    foreach (parents[k])
+      text = {text, k == 0 ? "" : " ", $sformatf("%0h", parents[k])};
+    return text;
+  endfunction
+
+  function automatic parent_list_t seen_winners(input string name, input logic [31:0] vertex);
+    parent_list_t parents;
+
+    foreach (sightings[k])
+      if (sightings[k].vertex == vertex) begin
+        if (int'(sightings[k].lane) != int'(vertex[1:0]))
+          fail($sformatf("%s: winner (%h, %h) left on lane %0d", name, vertex, sightings[k].parent, sightings[k].lane));
+        parents.push_back(sightings[k].parent);
+      end
+    return parents;
+  endfunction
+
+  function automatic void expect_winners(input string name, input logic [31:0] vertex, input parent_list_t expected);
+    parent_list_t seen;
+    bit           same;
+
+    seen = seen_winners(name, vertex);
+    same = seen.size() == expected.size();
+    foreach (expected[k])
+      if (same && seen[k] != expected[k])
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("%s: winners of %h were (%s), expected (%s)", name, vertex, list_text(seen), list_text(expected)));
+  endfunction
+
+  // Merged candidates may be missing, but those sent must fall and end at last
+  function automatic void expect_descent(input string name, input logic [31:0] vertex, input logic [31:0] last);
+    parent_list_t seen;
+    bit           good;
+
+    seen = seen_winners(name, vertex);
+    good = seen.size() != 0 && seen[seen.size() - 1] == last;
+    for (int k = 1; k < seen.size(); k++)
+      if (seen[k] >= seen[k - 1])
+        good = 1'b0;
+    if (!good)
+      fail($sformatf("%s: winners of %h were (%s), expected a strict descent ending at %0h",
+                     name, vertex, list_text(seen), last));
+  endfunction
+
+  // -------------------------------------------------------------------------
   // Port trace on request
   // -------------------------------------------------------------------------
   longint trace_from;
@@ -490,13 +601,6 @@ module pau_tb;
   // the core, so the core ports stay idle up to the fifth edge after the
   // pin rises. The APB outputs are judged while the synchronized presetn is
   // low, up to the third edge after presetn rises.
-  int  core_fall_edges;
-  int  core_rise_edges;
-  bit  core_window;
-  int  apb_fall_edges;
-  int  apb_rise_edges;
-  bit  apb_window;
-  longint core_resets;
 
   always @(negedge rst_n)
     core_fall_edges = 0;
@@ -509,6 +613,8 @@ module pau_tb;
         core_window = 1'b1;
         model.reset_core();
         guard_invalid = 1'b1;
+        clear_owed    = 1'b1;
+        early_ready_cycle = -1;
         holding       = '0;
         core_resets++;
       end
@@ -638,6 +744,15 @@ module pau_tb;
     busy     = value[0];
     clearing = value[2];
     draining = value[3];
+
+    // After a core reset, no req_ready before the CLEAR has completed
+    if (clear_owed && (!value[1] || clearing)) begin
+      if (early_ready_cycle >= 0 && early_ready_cycle < start)
+        fail($sformatf("req_ready rose at cycle %0d after a core reset, but STATUS %h read from cycle %0d shows the CLEAR unfinished",
+                       early_ready_cycle, value, start));
+    end else if (clear_owed && !busy) begin
+      clear_owed = 1'b0;
+    end
     if (!busy && (clearing || draining))
       fail($sformatf("STATUS %h: CLEARING or DRAINING without BUSY", value));
     if (expect_busy && !busy)
@@ -830,6 +945,71 @@ module pau_tb;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Directed case helpers
+  // -------------------------------------------------------------------------
+  // A fresh vertex is unvisited and not yet taken by another case
+  function automatic int fresh_vertex(input int bank);
+    int index;
+
+    for (int tries = 0; tries < 2048; tries++) begin
+      index = pick(512) * 16 + bank;
+      if (model.word[index] == ONES && !fresh_used[index]) begin
+        fresh_used[index] = 1'b1;
+        return index;
+      end
+    end
+    fail($sformatf("bench: no fresh vertex left in bank %0d", bank));
+    return bank;
+  endfunction
+
+  // Both halves of the row fresh; returns the index of the given half
+  function automatic int fresh_row(input int bank, input int half);
+    int index;
+
+    for (int tries = 0; tries < 2048; tries++) begin
+      index = pick(256) * 32 + half * 16 + bank;
+      if (model.word[index] == ONES && !fresh_used[index] && model.word[index ^ 16] == ONES && !fresh_used[index ^ 16]) begin
+        fresh_used[index]      = 1'b1;
+        fresh_used[index ^ 16] = 1'b1;
+        return index;
+      end
+    end
+    fail($sformatf("bench: no fresh row left in bank %0d", bank));
+    return bank;
+  endfunction
+
+  // Names the directed case in the log and starts a fresh watch list
+  function automatic void model_case(input string name);
+    watch_reset();
+    if (name != "")
+      $display("NOTE case %s from cycle %0d", name, cycle);
+  endfunction
+
+  // One request alone in its cycle
+  function automatic void send_one(input int lane, input logic [31:0] vertex, input logic [31:0] parent);
+    lane_put(lane, vertex, parent);
+    batch_push();
+  endfunction
+
+  // Egress lane held at out_ready 0, the others at 1
+  task automatic hold_lane(input int lane);
+    for (int k = 0; k < OUT_LANES; k++)
+      ready_pct[k] = k == lane ? 0 : 100;
+    egress_mode = EGRESS_RANDOM;
+  endtask
+
+  // Winners of the listed vertices still owed on one egress lane
+  function automatic int lane_owed(input logic [31:0] vertices [$], input int lane);
+    int count;
+
+    count = 0;
+    foreach (vertices[k])
+      if (int'(vertices[k][1:0]) == lane)
+        count += model.owed[vertices[k][12:0]].size();
+    return count;
+  endfunction
+
+  // -------------------------------------------------------------------------
   // Register operations
   // -------------------------------------------------------------------------
   // Every register operation runs in this one process. Tests queue one and
@@ -999,6 +1179,8 @@ module pau_tb;
       fail($sformatf("ID read %h (PSLVERR %b), expected block 5041 and revision 0 or 1", id, error));
     model.init(revision);
     guard_invalid = 1'b1;
+    clear_owed    = 1'b1;
+    early_ready_cycle = -1;
     checks_on     = 1'b1;
     $display("NOTE test=%s seed=%0d revision=%0d clk=%0.3fns pclk=%0.3fns",
              test_name, seed, revision, clk_period, pclk_period_ps / 1000.0);
@@ -1161,11 +1343,124 @@ module pau_tb;
     settle(500);
   endtask
 
+  // Cases found by the protocol models. A quiescent point after each one
+  // shows that every credit came back.
+  task automatic collision_models();
+    int          bank;
+    int          index;
+    logic [31:0] v;
+    logic [31:0] w;
+    logic [31:0] halves [4];
+    logic [31:0] pattern [$];
+    logic [31:0] burst [$];
+
+    // Lanes 0 and 1 to one vertex in one cycle: only lane 0 wins
+    model_case("lanes 0 and 1 to one vertex, both halves of a row");
+    v = vertex_of(fresh_vertex(pick(16)));
+    watch(v);
+    lane_put(0, v, 32'h0000_0A00);
+    lane_put(1, v, 32'h0000_0B00);
+    batch_push();
+
+    // Both halves of one row in one cycle, either half first: both win
+    for (int first = 0; first < 2; first++) begin
+      index = fresh_row(pick(16), first);
+      halves[2 * first]     = vertex_of(index);
+      halves[2 * first + 1] = vertex_of(index ^ 16);
+      watch(halves[2 * first]);
+      watch(halves[2 * first + 1]);
+      lane_put(0, halves[2 * first], 32'h0000_0C00 + 32'(first));
+      lane_put(1, halves[2 * first + 1], 32'h0000_0D00 + 32'(first));
+      batch_push();
+    end
+    wait_offers(200);
+    wait_owed(200);
+    expect_winners("lanes 0 and 1 to one vertex", v, {32'h0000_0A00});
+    for (int k = 0; k < 4; k++)
+      expect_winners("both halves of a row", halves[k], {32'(k % 2 == 0 ? 32'h0000_0C00 : 32'h0000_0D00) + 32'(k / 2)});
+    fence();
+
+    // v, idle, v, w, w with fresh v and w each time. The first v wins, so its
+    // write holds back the read of the second, which the second w then meets
+    // in the cycle when the first w merges: two credits free in one cycle.
+    // Repeated past the credit count, then as many new vertices as credits.
+    model_case("v, idle, v, w, w repeated");
+    bank = pick(16);
+    pattern.delete();
+    for (int round = 0; round < DEPTH_HIGH + 4; round++) begin
+      v = vertex_of(fresh_vertex(bank));
+      w = vertex_of(fresh_vertex(bank));
+      pattern.push_back(v);
+      pattern.push_back(w);
+      watch(v);
+      watch(w);
+      send_one(round % IN_LANES, v, 32'h0000_1000 + 32'(round));
+      batch_push();
+      send_one((round + 1) % IN_LANES, v, 32'h0000_1100 + 32'(round));
+      send_one((round + 2) % IN_LANES, w, 32'h0000_1200 + 32'(round));
+      send_one((round + 3) % IN_LANES, w, 32'h0000_1300 + 32'(round));
+    end
+    burst.delete();
+    for (int k = 0; k < DEPTH_HIGH + 2; k++) begin
+      burst.push_back(vertex_of(fresh_vertex(bank)));
+      watch(burst[k]);
+      send_one(k % IN_LANES, burst[k], 32'h0000_1400 + 32'(k));
+    end
+    wait_offers(400);
+    wait_owed(400);
+    foreach (pattern[k])
+      expect_winners("v, idle, v, w, w", pattern[k], {32'(k % 2 == 0 ? 32'h0000_1000 : 32'h0000_1200) + 32'(k / 2)});
+    foreach (burst[k])
+      expect_winners("updates after v, idle, v, w, w", burst[k], {32'h0000_1400 + 32'(k)});
+    fence();
+
+    // 2(depth + 2) + 1 updates to one vertex back to back, then one to
+    // another vertex of the bank. Flowing freely, few of them merge. Behind
+    // a stalled lane every one after the first merges into it.
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      model_case(stalled == 0 ? "updates to one vertex back to back" : "updates to one vertex behind held reads");
+      bank = pick(16);
+      burst.delete();
+      if (stalled == 1) begin
+        hold_lane(bank % OUT_LANES);
+        clocks(2);
+        for (int k = 0; k < PATH_WINNERS; k++) begin
+          burst.push_back(vertex_of(fresh_vertex(bank)));
+          watch(burst[k]);
+          send_one(k % IN_LANES, burst[k], 32'h0000_2200 + 32'(k));
+        end
+        clocks(40);
+      end
+      v = vertex_of(fresh_vertex(bank));
+      w = vertex_of(fresh_vertex(bank));
+      watch(v);
+      watch(w);
+      for (int k = 0; k < 2 * (DEPTH_HIGH + 2) + 1; k++)
+        send_one(k % IN_LANES, v, 32'h0000_2000 + 32'(k));
+      send_one(pick(IN_LANES), w, 32'h0000_2100);
+      clocks(40);
+      egress_mode = EGRESS_ON;
+      wait_offers(400);
+      wait_owed(400);
+      foreach (burst[k])
+        expect_winners("winners that hold the reads", burst[k], {32'h0000_2200 + 32'(k)});
+      expect_winners("updates to one vertex back to back", v, {32'h0000_2000});
+      expect_winners("vertex after merged updates", w, {32'h0000_2100});
+      fence();
+    end
+    model_case("");
+
+    // Every word written above survives a DRAIN
+    drain_check();
+  endtask
+
   task automatic test_collisions();
     start_up();
     egress_mode = EGRESS_ON;
     source_defaults();
 
+    collision_models();
+    check_counters();
     collision_directed();
     check_counters();
 
@@ -1191,9 +1486,120 @@ module pau_tb;
   // =========================================================================
   // Test: backpressure
   // =========================================================================
+  // Cases found by the protocol models, each behind one stalled egress lane.
+  // A quiescent point after each one shows that every credit came back.
+  task automatic backpressure_models();
+    int          bank;
+    logic [31:0] v;
+    logic [31:0] fillers [$];
+    logic [31:0] distinct [$];
+
+    // Winners of one bank in cycles 0, 2 and 3 while the winner queue cannot
+    // drain, behind 3 to 6 earlier ones and ahead of two more
+    for (int ahead = 3; ahead <= 6; ahead++) begin
+      model_case($sformatf("winners in cycles 0, 2 and 3 behind %0d", ahead));
+      bank = pick(16);
+      hold_lane(bank % OUT_LANES);
+      clocks(2);
+      fillers.delete();
+      for (int k = 0; k < ahead + 5; k++) begin
+        fillers.push_back(vertex_of(fresh_vertex(bank)));
+        watch(fillers[k]);
+      end
+      for (int k = 0; k < ahead; k++)
+        send_one(pick(IN_LANES), fillers[k], 32'h0000_3000 + 32'(k));
+      clocks(30);
+      send_one(pick(IN_LANES), fillers[ahead], 32'h0000_3000 + 32'(ahead));
+      batch_push();
+      for (int k = ahead + 1; k < ahead + 5; k++)
+        send_one(pick(IN_LANES), fillers[k], 32'h0000_3000 + 32'(k));
+      clocks(60);
+      egress_mode = EGRESS_ON;
+      wait_offers(200);
+      wait_owed(300);
+      foreach (fillers[k])
+        expect_winners("winners queued behind a stalled lane", fillers[k], {32'h0000_3000 + 32'(k)});
+      fence();
+    end
+
+    // Reads held by a full winner queue, then depth + 1 vertices and repeats
+    // of the first and the last. The bank holds no more than its landing and
+    // merge places, so the last request waits for a credit. In base mode a
+    // lost repeat cannot be seen, so a second round sends a new vertex in its
+    // place.
+    for (int depth = DEPTH_LOW; depth <= DEPTH_HIGH; depth++)
+      for (int round = 0; round < 2; round++) begin
+        model_case($sformatf("%0d vertices and %s behind held reads", depth + 1,
+                             round == 0 ? "two repeats" : "a repeat and a new vertex"));
+        bank = pick(16);
+        hold_lane(bank % OUT_LANES);
+        clocks(2);
+        fillers.delete();
+        distinct.delete();
+        for (int k = 0; k < PATH_WINNERS; k++) begin
+          fillers.push_back(vertex_of(fresh_vertex(bank)));
+          watch(fillers[k]);
+          send_one(k % IN_LANES, fillers[k], 32'h0000_4000 + 32'(k));
+        end
+        clocks(40);
+        for (int k = 0; k <= depth + round; k++) begin
+          distinct.push_back(vertex_of(fresh_vertex(bank)));
+          watch(distinct[k]);
+        end
+        for (int k = 0; k <= depth; k++)
+          send_one(k % IN_LANES, distinct[k], 32'h0000_4100 + 32'(k));
+        send_one(pick(IN_LANES), distinct[0], 32'h0000_4200);
+        if (round == 0)
+          send_one(pick(IN_LANES), distinct[depth], 32'h0000_4201);
+        else
+          send_one(pick(IN_LANES), distinct[depth + 1], 32'h0000_4100 + 32'(depth + 1));
+        clocks(60);
+        egress_mode = EGRESS_ON;
+        wait_offers(300);
+        wait_owed(300);
+        foreach (fillers[k])
+          expect_winners("winners that hold the reads", fillers[k], {32'h0000_4000 + 32'(k)});
+        foreach (distinct[k])
+          expect_winners("vertices behind held reads", distinct[k], {32'h0000_4100 + 32'(k)});
+        fence();
+      end
+
+    // A bank with no credits and requests waiting for it, then (v, p0) on
+    // lane 1 and (v, p1) on lane 0 a cycle later: the older p0 wins
+    model_case("lane 1 then lane 0 to one vertex, bank without credits");
+    bank = pick(16);
+    hold_lane(bank % OUT_LANES);
+    clocks(2);
+    fillers.delete();
+    for (int k = 0; k < PATH_WINNERS + DEPTH_HIGH + 4; k++) begin
+      fillers.push_back(vertex_of(fresh_vertex(bank)));
+      watch(fillers[k]);
+      lane_put(2 + k % 6, fillers[k], 32'h0000_5000 + 32'(k));
+      if (k % 6 == 5)
+        batch_push();
+    end
+    batch_push();
+    clocks(60);
+    v = vertex_of(fresh_vertex(bank));
+    watch(v);
+    send_one(1, v, 32'h0000_5100);
+    send_one(0, v, 32'h0000_5101);
+    clocks(40);
+    egress_mode = EGRESS_ON;
+    wait_offers(300);
+    wait_owed(300);
+    foreach (fillers[k])
+      expect_winners("winners ahead of a credit wait", fillers[k], {32'h0000_5000 + 32'(k)});
+    expect_winners("lane 1 then lane 0 waiting for credits", v, {32'h0000_5100});
+    fence();
+    model_case("");
+  endtask
+
   task automatic test_backpressure();
     start_up();
     source_defaults();
+    backpressure_models();
+    check_counters();
 
     // Random ready per lane, in phases
     egress_mode = EGRESS_RANDOM;
@@ -1603,6 +2009,57 @@ module pau_tb;
       fail($sformatf("read of %h: PSLVERR %b abandoned %b", address, error, aborted));
   endtask
 
+  // Winners written to the array but still behind stalled lanes when the
+  // core reset takes effect. Fresh requests are offered throughout, away
+  // from the watched vertices.
+  task automatic reset_stuck_winners();
+    logic [31:0] stuck [$];
+
+    model_case("core reset with winners written and not sent");
+    egress_mode = EGRESS_STALL;
+    clocks(4);
+    for (int k = 0; k < IN_LANES; k++) begin
+      stuck.push_back(vertex_of(fresh_vertex(k + IN_LANES * pick(2))));
+      watch(stuck[k]);
+      lane_put(k, stuck[k], 32'h0000_6000 + 32'(k));
+    end
+    batch_push();
+    wait_offers(100);
+    clocks(60);
+    source_defaults();
+    source_fresh = 1'b1;
+    source_start(100000, 100, 0);
+    clocks(3);
+    pulse_core_reset(4);
+
+    // Nothing enters before a CLEAR, and a DRAIN is refused
+    egress_mode = EGRESS_ON;
+    clocks(20);
+    reg_check(A_STATUS);
+    reg_write(A_CTRL, C_DRAIN, 1'b0);
+    clocks(300);
+    reg_check(A_STATUS);
+    if (!guard_invalid)
+      fail("bench: array guard lost");
+    command(C_CLEAR, 2000);
+    clocks(100);
+    source_stop();
+    source_fresh = 1'b0;
+    settle(4000);
+
+    // The stuck winners never leave, and their vertices win afresh
+    for (int k = 0; k < IN_LANES; k++)
+      lane_put(k, stuck[k], 32'h0000_6100 + 32'(k));
+    batch_push();
+    wait_offers(100);
+    wait_owed(200);
+    foreach (stuck[k])
+      expect_winners("vertices of winners lost in a core reset", stuck[k], {32'h0000_6100 + 32'(k)});
+    model_case("");
+    settle(4000);
+    check_counters();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] new_base;
@@ -1615,6 +2072,7 @@ module pau_tb;
     longint      start;
 
     start_up();
+    reset_stuck_winners();
 
     // Core reset alone in mid-traffic, at the minimum length and longer
     for (int round = 0; round < 5; round++) begin
@@ -1804,6 +2262,176 @@ module pau_tb;
   // =========================================================================
   // Test: minmode
   // =========================================================================
+  // Cases found by the protocol models, and the order of repeated winners.
+  // An update sent while its egress lane holds at most one older winner
+  // meets an empty path, so it is applied on its own and must leave.
+  task automatic minmode_models();
+    int           index;
+    int           slot;
+    bit           backed_up;
+    logic [31:0]  v;
+    logic [31:0]  w;
+    logic [31:0]  candidate;
+    logic [31:0]  vertices [$];
+    logic [31:0]  last [8];
+    parent_list_t expected [8];
+
+    // Lanes 0 and 1 with (v, 7) and (v, 2) in one cycle, behind 0 to 7
+    // updates to other rows of the bank: the word ends at 2
+    model_case("lanes 0 and 1 with (v, 7) and (v, 2)");
+    for (int ahead = 0; ahead < IN_LANES; ahead++) begin
+      index = fresh_vertex(pick(16));
+      v     = vertex_of(index);
+      watch(v);
+      for (int k = 0; k < ahead; k++)
+        lane_put(k, vertex_of(fresh_vertex(index % 16)), 32'h200 + 32'(k));
+      if (ahead != 0)
+        batch_push();
+      lane_put(0, v, 32'd7);
+      lane_put(1, v, 32'd2);
+      batch_push();
+      wait_offers(100);
+      wait_owed(200);
+      expect_descent("lanes 0 and 1 with 7 and 2", v, 32'd2);
+    end
+
+    // (7, 10) applied, then (7, 5), with out_ready[3] low: 10 then 5 on lane 3
+    model_case("(7, 10) then (7, 5) behind a stalled lane 3");
+    v = vertex_of(7);
+    fresh_used[7] = 1'b1;
+    if (model.word[7] != ONES)
+      fail("bench: vertex 7 already visited");
+    watch(v);
+    hold_lane(3);
+    send_one(pick(IN_LANES), v, 32'd10);
+    clocks(30);
+    send_one(pick(IN_LANES), v, 32'd5);
+    clocks(30);
+    egress_mode = EGRESS_ON;
+    wait_owed(200);
+    expect_winners("(7, 10) then (7, 5) behind a stalled lane", v, {32'd10, 32'd5});
+
+    // (v, 1) then (v, 0) applied apart on every lane, all lanes stalled a while
+    model_case("(v, 1) then (v, 0) behind stalled lanes");
+    vertices.delete();
+    egress_mode = EGRESS_STALL;
+    for (int k = 0; k < OUT_LANES; k++) begin
+      vertices.push_back(vertex_of(fresh_vertex(k + OUT_LANES * pick(4))));
+      watch(vertices[k]);
+    end
+    for (int step = 0; step < 2; step++) begin
+      for (int k = 0; k < OUT_LANES; k++)
+        lane_put(2 * k + pick(2), vertices[k], 32'(1 - step));
+      batch_push();
+      clocks(30);
+    end
+    clocks(30);
+    egress_mode = EGRESS_ON;
+    wait_owed(200);
+    foreach (vertices[k])
+      expect_winners("(v, 1) then (v, 0) behind stalled lanes", vertices[k], {32'd1, 32'd0});
+
+    // (v, 5) down to (v, 0) back to back, and in one cycle on six lanes
+    model_case("(v, 5) down to (v, 0)");
+    v = vertex_of(fresh_vertex(pick(16)));
+    w = vertex_of(fresh_vertex(pick(16)));
+    watch(v);
+    watch(w);
+    for (int k = 0; k < 6; k++)
+      send_one(pick(IN_LANES), v, 32'(5 - k));
+    for (int k = 0; k < 6; k++)
+      lane_put(k, w, 32'(5 - k));
+    batch_push();
+    wait_offers(100);
+    wait_owed(200);
+    expect_descent("(v, 5) down to (v, 0) back to back", v, 32'd0);
+    expect_descent("(v, 5) down to (v, 0) in one cycle", w, 32'd0);
+
+    // Repeated winners under random out_ready. Each round sends one update
+    // to one vertex of every lane, after that lane's backlog is down to one.
+    model_case("repeated winners under random out_ready");
+    vertices.delete();
+    for (int k = 0; k < 8; k++) begin
+      vertices.push_back(vertex_of(fresh_vertex(k % OUT_LANES + OUT_LANES * pick(4))));
+      watch(vertices[k]);
+      last[k] = ONES;
+      expected[k].delete();
+    end
+    egress_mode = EGRESS_RANDOM;
+    for (int k = 0; k < OUT_LANES; k++)
+      ready_pct[k] = 20 + 20 * k;
+    for (int round = 0; round < 16; round++) begin
+      for (int wait_cycles = 0; wait_cycles <= 400; wait_cycles++) begin
+        backed_up = 1'b0;
+        for (int k = 0; k < OUT_LANES; k++)
+          if (lane_owed(vertices, k) > 1)
+            backed_up = 1'b1;
+        if (!backed_up)
+          break;
+        if (wait_cycles == 400)
+          fail({"winners missing: ", model.owed_summary()});
+        @(posedge clk);
+      end
+      for (int k = 0; k < OUT_LANES; k++) begin
+        slot = k + OUT_LANES * (round % 2);
+        if (last[slot] == ONES)
+          candidate = 32'(2000 + pick(1000));
+        else
+          case (pick(4))
+            0:       candidate = last[slot];
+            1:       candidate = last[slot] + 32'(1 + pick(100));
+            default: candidate = last[slot] - 32'(1 + pick(100));
+          endcase
+        if (candidate < last[slot]) begin
+          expected[slot].push_back(candidate);
+          last[slot] = candidate;
+        end
+        lane_put(2 * k + pick(2), vertices[slot], candidate);
+      end
+      batch_push();
+      clocks(16);
+    end
+    wait_offers(200);
+    egress_mode = EGRESS_ON;
+    wait_owed(400);
+    foreach (vertices[k])
+      expect_winners("repeated winners under random out_ready", vertices[k], expected[k]);
+
+    // The same with winners queued in the banks, where merges may hide some
+    // candidates: three vertices of one bank a lane, one update each every
+    // four cycles
+    model_case("repeated winners queued under random out_ready");
+    vertices.delete();
+    for (int k = 0; k < 12; k++) begin
+      if (k % 3 == 0)
+        index = fresh_vertex(k / 3 + OUT_LANES * pick(4));
+      else
+        index = fresh_vertex(vertices[k - 1][3:0]);
+      vertices.push_back(vertex_of(index));
+      watch(vertices[k]);
+    end
+    for (int k = 0; k < OUT_LANES; k++)
+      ready_pct[k] = 15 + 10 * k;
+    egress_mode = EGRESS_RANDOM;
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        candidate = 32'(4000 - 300 * round + pick(400));
+        lane_put(k % IN_LANES, vertices[k], candidate);
+        if (k == IN_LANES - 1 || k == 11)
+          batch_push();
+      end
+      clocks(4);
+    end
+    wait_offers(400);
+    egress_mode = EGRESS_ON;
+    wait_owed(400);
+    foreach (vertices[k])
+      expect_descent("repeated winners queued under random out_ready", vertices[k], model.word[vertices[k][12:0]]);
+    model_case("");
+    settle(1000);
+    check_counters();
+  endtask
+
   task automatic test_minmode();
     int          index;
     logic [31:0] v;
@@ -1819,12 +2447,14 @@ module pau_tb;
       reg_write(A_CONFIG, 32'h1, 1'b0);
       reg_check(A_CONFIG);
       reg_check(A_STATUS);
+      $display("NOTE test=minmode revision 0 has no atomic-min mode, min-mode cases skipped");
       return;
     end
 
     reg_check(A_CONFIG);
     set_mode(1'b1);
     set_base(32'h0100_0000);
+    minmode_models();
 
     // Three lanes in one cycle with decreasing candidates, then two, behind
     // 0 to 7 other updates to the same bank so that the later requests meet
@@ -1982,6 +2612,8 @@ module pau_tb;
     guard_invalid  = 1'b0;
     expect_blocked = 1'b0;
     expect_busy    = 1'b0;
+    clear_owed     = 1'b0;
+    early_ready_cycle = -1;
     probe_vertex   = '0;
     probe_armed    = 1'b0;
     probe_in_cycle  = 0;
