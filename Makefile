@@ -1,0 +1,173 @@
+# ---------------------------------------------------------------------------
+# Makefile  Implementation flow and checks of the PAU block
+#
+#   make synth | floorplan | place | cts | route | finish   flow stage, REV=base|final
+#   make place-global       floorplan and global placement only
+#   make final-rtl          final revision RTL: rtl/ patched by eco/pau_final.patch
+#   make ci-flow            base revision to global placement, flow checks, early sign-off
+#   make check-flow         constraints, SRAMs and supplies of a database (ODB=...)
+#   make early              early sign-off of a database (ODB=...)
+#   make check-floorplan    placed design and settings against the floorplan and scan plan
+#   make check-utilization  starting utilization of the scan-inserted netlist
+#   make outline            core and die size from the base trial netlist
+#   make check-slvt         SLVT share of the placed cells
+#   make layout-image       PNG of a database (ODB=..., PNG=...)
+#   make test               sign-off lock, design, bench and mutants, then ci-flow and check-floorplan
+#   make model              protocol models
+#   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
+#
+#   REV=base|final, NUM_CORES=8 (4 for two runs side by side), ODB=... for the checks
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+REV         ?= base
+NUM_CORES   ?= 8
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must be given
+# on the command line, where it overrides the platform's own assignment.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+WORK        := build/$(REV)
+RESULTS     := $(WORK)/results/asap7/pau/$(REV)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(REV).mk \
+    WORK_HOME=$(CURDIR)/$(WORK) \
+    NUM_CORES=$(NUM_CORES) \
+    'DONT_USE_CELLS=$(DONT_USE)'
+
+RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+ifeq ($(filter $(REV),base final),)
+$(error REV must be base or final)
+endif
+
+.PHONY: synth floorplan place-global place cts route finish final-rtl ci-flow \
+        check-flow early check-floorplan check-utilization outline check-slvt layout-image test model
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+
+ifeq ($(REV),final)
+synth: final-rtl
+endif
+
+synth:
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place-global: floorplan
+	$(ORFS) 3_3_place_gp
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+clean-%:
+	$(ORFS) clean_$*
+
+# ---------------------------------------------------------------------------
+# Final revision RTL
+# ---------------------------------------------------------------------------
+
+# The patch holds paths from the repository root, as git diff writes them
+# (a/rtl/NAME.v). The copy is replaced only when its contents change, so that
+# an unchanged patch does not restart synthesis.
+FINAL_PATCH ?= eco/pau_final.patch
+
+final-rtl:
+	@test -f $(FINAL_PATCH) || { echo "final-rtl: $(FINAL_PATCH) is missing" >&2; exit 1; }
+	rm -rf build/final/rtl.new
+	mkdir -p build/final/rtl.new
+	cp rtl/*.v build/final/rtl.new/
+	patch --batch --forward -p2 -d build/final/rtl.new < $(FINAL_PATCH)
+	if diff -rq build/final/rtl.new build/final/rtl > /dev/null 2>&1; then \
+	    rm -rf build/final/rtl.new; \
+	else \
+	    rm -rf build/final/rtl && mv build/final/rtl.new build/final/rtl; \
+	fi
+
+# ---------------------------------------------------------------------------
+# CI flow: base revision through global placement
+# ---------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) --no-print-directory REV=base place-global
+	$(MAKE) --no-print-directory REV=base check-flow ODB=$(CURDIR)/build/base/results/asap7/pau/base/3_3_place_gp.odb
+	$(MAKE) --no-print-directory REV=base early ODB=build/base/results/asap7/pau/base/3_3_place_gp.odb
+
+check-flow:
+	@test -n "$(ODB)" || { echo "check-flow: give ODB=" >&2; exit 1; }
+	ODB_FILE=$(ODB) PAU_MODE=func  $(call RUN,scripts/check_flow.tcl,check_flow_func)
+	ODB_FILE=$(ODB) PAU_MODE=shift $(call RUN,scripts/check_flow.tcl,check_flow_shift)
+
+SIGNOFF_CONFIG := $(if $(filter final,$(REV)),signoff/pau_final.toml,signoff/pau.toml)
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(ODB) --out build/signoff/$(REV).early
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+ODB ?= $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	ODB_FILE=$(ODB) $(call RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+check-utilization:
+	ODB_FILE=$(CURDIR)/$(RESULTS)/2_1_floorplan.odb $(call RUN,scripts/start_utilization.tcl,start_utilization)
+
+outline:
+	ODB_FILE=$(CURDIR)/build/base/results/asap7/pau/base/2_1_floorplan.odb $(call RUN,scripts/outline.tcl,outline)
+
+check-slvt:
+	ODB_FILE=$(ODB) $(call RUN,scripts/slvt_share.tcl,slvt_share)
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_LEF)/fakeram_256x64.lef
+PNG       ?= $(basename $(ODB)).png
+
+layout-image:
+	ODB_FILE=$(ODB) DEF_FILE=$(basename $(ODB)).def $(call RUN,$(FLOW_HOME)/scripts/write_def.tcl,write_def)
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(basename $(ODB)).def -rd lef=$(IMAGE_LEF) -rd out=$(PNG)
+
+# ---------------------------------------------------------------------------
+# Test, as run by CI
+# ---------------------------------------------------------------------------
+
+test:
+	signoff run signoff/pau.toml --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory REV=base check-floorplan
+
+# ---------------------------------------------------------------------------
+# Protocol models
+# ---------------------------------------------------------------------------
+
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model: model/murphi/model.mk is missing" >&2
+	@exit 1
+endif

@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# config.mk  Flow settings shared by both revisions
+# ---------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(FLOW_DIR)/..)
+PLATFORM_KIT = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = pau
+export DESIGN_NICKNAME  = pau
+export SDC_FILE         = $(PROJECT)/constraints/pau_func.sdc
+export PAU_SDC          = $(SDC_FILE)
+export PAU_FLOW         = $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# LVT gives the flip-flops, clock buffers and ties. RVT holds the clock gate
+# that the RTL instantiates and the port driver of the SDC.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_KIT)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_KIT)/lib/NLDM/fakeram_256x64.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline from the trial netlist: 51.5 % of the core holds the scan-inserted
+# base cells and the 16 SRAMs. Never change it once frozen.
+export DIE_AREA            = 0 0 269.082 158.760
+export CORE_AREA           = 2.160 2.160 266.922 156.600
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/post_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/hooks/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

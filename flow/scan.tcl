@@ -1,0 +1,309 @@
+# ---------------------------------------------------------------------------
+# scan.tcl  Scan flip-flop swap and chain stitching
+# ---------------------------------------------------------------------------
+
+namespace eval pau::scan {
+
+    variable chains_on_clk   15
+    variable chain_on_pclk   15
+    variable column_width    5.0
+
+    # -----------------------------------------------------------------------
+    # Netlist helpers
+    # -----------------------------------------------------------------------
+
+    proc block {} {
+        return [ord::get_db_block]
+    }
+
+    proc port_net {name} {
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pau::scan: no port $name"
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] $name]
+            $bterm connect $net
+        }
+        return $net
+    }
+
+    proc is_scan_flop {inst} {
+        return [string match SDFH* [[$inst getMaster] getName]]
+    }
+
+    proc output_net {inst} {
+        return [[$inst findITerm QN] getNet]
+    }
+
+    # Sinks of a net as {instance pin} pairs
+    proc sinks {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend found [list [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+        return $found
+    }
+
+    # The port that clocks a pin, traced back through buffers, inverters and
+    # clock gates
+    proc clock_source {iterm} {
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 32} {incr depth} {
+            if {$net eq "NULL"} {
+                error "pau::scan: unclocked pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [$bterm getName]
+                }
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "pau::scan: clock net [$net getName] has no driver"
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                set net [[$driver findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                set net [[$driver findITerm A] getNet]
+            } else {
+                error "pau::scan: clock net [$net getName] is driven by $master"
+            }
+        }
+        error "pau::scan: clock of [[$iterm getInst] getName] not found"
+    }
+
+    # -----------------------------------------------------------------------
+    # Swap
+    # -----------------------------------------------------------------------
+
+    # Every DFFHQN becomes the SDFH of the same drive and threshold voltage,
+    # under the same name. Its data pin keeps the function, its enable goes to
+    # scan_en and its scan input stays open until the chains are stitched.
+    # swapMaster refuses masters with more pins, so the instance is rebuilt.
+    proc swap {} {
+        set db       [ord::get_db]
+        set scan_en  [port_net scan_en]
+        set swapped  0
+        set refused  {}
+        foreach inst [[block] getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $name -> drive flavour]} {
+                set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+                if {$scan_master eq "NULL"} {
+                    lappend refused "[$inst getName] ($name)"
+                    continue
+                }
+                set inst_name [$inst getName]
+                set nets {}
+                foreach pin {CLK D QN} {
+                    dict set nets $pin [[$inst findITerm $pin] getNet]
+                }
+                odb::dbInst_destroy $inst
+                set scan_flop [odb::dbInst_create [block] $scan_master $inst_name]
+                dict for {pin net} $nets {
+                    if {$net ne "NULL"} {
+                        [$scan_flop findITerm $pin] connect $net
+                    }
+                }
+                [$scan_flop findITerm SE] connect $scan_en
+                incr swapped
+            } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $name]} {
+                lappend refused "[$inst getName] ($name)"
+            }
+        }
+        if {[llength $refused]} {
+            error "pau::scan: [llength $refused] registers have no scan twin: [lrange $refused 0 9]"
+        }
+        utl::info FLW 901 "pau: $swapped flip-flops swapped to scan flip-flops"
+        return $swapped
+    }
+
+    # -----------------------------------------------------------------------
+    # Stitch
+    # -----------------------------------------------------------------------
+
+    # A flip-flop whose only load is the data pin of another one, as the first
+    # stage of a synchronizer is, leads a unit that the chain keeps in order.
+    proc successor {inst} {
+        if {[output_net $inst] eq "NULL"} {
+            return ""
+        }
+        set loads [sinks [output_net $inst]]
+        if {[llength $loads] != 1} {
+            return ""
+        }
+        lassign [lindex $loads 0] next pin
+        set master [[$next getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set loads [sinks [[$next findITerm Y] getNet]]
+            if {[llength $loads] != 1} {
+                return ""
+            }
+            lassign [lindex $loads 0] next pin
+        }
+        if {[is_scan_flop $next] && $pin eq "D" && $next ne $inst} {
+            return $next
+        }
+        return ""
+    }
+
+    # Units of flip-flops of one clock: a head and the stages that follow it
+    proc units {flops} {
+        set members {}
+        foreach inst $flops {
+            dict set members $inst 1
+        }
+        set follows {}
+        set led {}
+        foreach inst $flops {
+            set next [successor $inst]
+            if {$next ne "" && [dict exists $members $next]} {
+                dict set follows $inst $next
+                dict set led $next 1
+            }
+        }
+        set result {}
+        foreach inst $flops {
+            if {[dict exists $led $inst]} continue
+            set unit [list $inst]
+            set current $inst
+            while {[dict exists $follows $current]} {
+                set current [dict get $follows $current]
+                if {$current in $unit} break
+                lappend unit $current
+            }
+            lappend result $unit
+        }
+        set placed 0
+        foreach unit $result {
+            incr placed [llength $unit]
+        }
+        if {$placed != [llength $flops]} {
+            error "pau::scan: a ring of flip-flops has no head ([llength $flops] flops, $placed in units)"
+        }
+        return $result
+    }
+
+    proc centre {inst} {
+        set box [$inst getBBox]
+        return [list [pau::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [pau::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    # Serpentine through columns, north to south and back
+    proc order_units {units} {
+        variable column_width
+        set keyed {}
+        foreach unit $units {
+            lassign [centre [lindex $unit 0]] x y
+            set column [expr {int(floor($x / $column_width))}]
+            set key [expr {$column % 2 ? $y : -$y}]
+            lappend keyed [list $column $key $unit]
+        }
+        set ordered {}
+        foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+            lappend ordered [lindex $item 2]
+        }
+        return $ordered
+    }
+
+    # Split units south to north into bands of nearly equal flip-flop counts
+    proc bands {units count} {
+        set total 0
+        set keyed {}
+        foreach unit $units {
+            lassign [centre [lindex $unit 0]] x y
+            lappend keyed [list $y $unit]
+            incr total [llength $unit]
+        }
+        set result {}
+        set band {}
+        set filled 0
+        set index 0
+        foreach item [lsort -real -index 0 $keyed] {
+            set unit [lindex $item 1]
+            lappend band $unit
+            incr filled [llength $unit]
+            if {$index < $count - 1 && $filled >= round(double($total) * ($index + 1) / $count)} {
+                lappend result $band
+                set band {}
+                incr index
+            }
+        }
+        lappend result $band
+        if {[llength $result] != $count} {
+            error "pau::scan: [llength $result] bands for $count chains"
+        }
+        return $result
+    }
+
+    proc connect_chain {index units} {
+        set flops [concat {*}$units]
+        set previous [port_net scan_in\[$index\]]
+        foreach inst $flops {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                error "pau::scan: [$inst getName] is stitched twice"
+            }
+            $si connect $previous
+            set previous [output_net $inst]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create [block] "scan_chain_${index}_[$inst getId]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # The RTL ties scan_out low. Give the port its own net from the last flop.
+        set bterm [[block] findBTerm scan_out\[$index\]]
+        set old [$bterm getNet]
+        $bterm disconnect
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            foreach iterm [$old getITerms] {
+                set tie [$iterm getInst]
+                if {![string match TIE* [[$tie getMaster] getName]]} {
+                    error "pau::scan: scan_out\[$index\] is driven by [$tie getName]"
+                }
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $old
+        }
+        $bterm connect $previous
+        return [llength $flops]
+    }
+
+    proc stitch {} {
+        variable chains_on_clk
+        variable chain_on_pclk
+        set clk_flops {}
+        set pclk_flops {}
+        foreach inst [[block] getInsts] {
+            if {![is_scan_flop $inst]} continue
+            set source [clock_source [$inst findITerm CLK]]
+            switch -- $source {
+                clk  { lappend clk_flops $inst }
+                pclk { lappend pclk_flops $inst }
+                default { error "pau::scan: [$inst getName] is clocked by $source" }
+            }
+        }
+
+        set lengths {}
+        set index 0
+        foreach band [bands [units $clk_flops] $chains_on_clk] {
+            lappend lengths [connect_chain $index [order_units $band]]
+            incr index
+        }
+        lappend lengths [connect_chain $chain_on_pclk [order_units [units $pclk_flops]]]
+        utl::info FLW 902 "pau: scan chains stitched, lengths $lengths"
+        return $lengths
+    }
+}
