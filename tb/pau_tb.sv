@@ -37,6 +37,9 @@ module pau_tb;
   localparam int          PATH_WINNERS  = 8;
   localparam int          MAX_ERRORS    = 20;
 
+  // Updates to each vertex that waits behind held reads in the merge cases
+  localparam int          BANK_REPEATS  = 6;
+
   localparam int          EGRESS_ON     = 0;
   localparam int          EGRESS_RANDOM = 1;
   localparam int          EGRESS_STALL  = 2;
@@ -338,6 +341,7 @@ module pau_tb;
   endfunction
 
   always @(posedge clk) begin : ingress
+    batch_t       offered;
     logic [7:0]   taken;
     logic [7:0]   next_valid;
     logic [255:0] next_vertex;
@@ -375,10 +379,10 @@ module pau_tb;
     if (batch_active && next_valid == 8'h00)
       batch_active = 1'b0;
     if (!batch_active && next_valid == 8'h00 && batches.size() != 0) begin
-      building     = batches.pop_front();
-      next_valid   = building.valid;
-      next_vertex  = building.vertex;
-      next_parent  = building.parent;
+      offered      = batches.pop_front();
+      next_valid   = offered.valid;
+      next_vertex  = offered.vertex;
+      next_parent  = offered.parent;
       batch_active = 1'b1;
       lane_fresh   = '0;
     end else if (!batch_active && !source_on) begin
@@ -729,6 +733,44 @@ module pau_tb;
     penable = 1'b0;
   endtask
 
+  // A master that does not share presetn: it keeps its access up across an
+  // APB reset until pready. Called between pclk edges.
+  task automatic apb_held_read(input  logic [11:0] address,
+                               output logic [31:0] rdata,
+                               output bit          error,
+                               output bit          hung);
+    int waits;
+
+    rdata   = '0;
+    error   = 1'b0;
+    hung    = 1'b0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = address;
+    pwdata  = 32'h0;
+    @(posedge pclk);
+    #1.0;
+    penable = 1'b1;
+    waits   = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready) begin
+        rdata = prdata;
+        error = pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        hung = 1'b1;
+        break;
+      end
+    end
+    #1.0;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
   // -------------------------------------------------------------------------
   // Register access against the model
   // -------------------------------------------------------------------------
@@ -1034,9 +1076,10 @@ module pau_tb;
     logic [31:0] limit;
   } operation_t;
 
-  operation_t operations [$];
-  int         operations_issued;
-  int         operations_done;
+  operation_t  operations [$];
+  int          operations_issued;
+  int          operations_done;
+  logic [31:0] read_result;
 
   task automatic operate(input int kind, input logic [11:0] address, input logic [31:0] data,
                          input bit busy, input bit settled, input int limit);
@@ -1055,8 +1098,10 @@ module pau_tb;
       wait (operations.size() != 0);
       op = operations.pop_front();
       case (int'(op.kind))
-        OP_READ:
+        OP_READ: begin
           serve_read(op.address, value);
+          read_result = value;
+        end
         OP_WRITE:
           serve_write(op.address, op.data, op.busy, op.settled);
         OP_IDLE:
@@ -1113,6 +1158,12 @@ module pau_tb;
 
   task automatic reg_check(input logic [11:0] address);
     operate(OP_READ, address, 32'h0, 1'b0, 1'b0, 0);
+  endtask
+
+  // Taken at a quiescent point, where the counters are exact
+  task automatic read_merges(output logic [31:0] count);
+    reg_check(A_MERGES);
+    count = read_result;
   endtask
 
   // busy: what the bench knows of STATUS.BUSY when the write arrives
@@ -1353,6 +1404,9 @@ module pau_tb;
     logic [31:0] halves [4];
     logic [31:0] pattern [$];
     logic [31:0] burst [$];
+    logic [31:0] u;
+    logic [31:0] merges_before;
+    logic [31:0] merges_after;
 
     // Lanes 0 and 1 to one vertex in one cycle: only lane 0 wins
     model_case("lanes 0 and 1 to one vertex, both halves of a row");
@@ -1415,28 +1469,49 @@ module pau_tb;
     fence();
 
     // 2(depth + 2) + 1 updates to one vertex back to back, then one to
-    // another vertex of the bank. Flowing freely, few of them merge. Behind
-    // a stalled lane every one after the first merges into it.
-    for (int stalled = 0; stalled < 2; stalled++) begin
-      model_case(stalled == 0 ? "updates to one vertex back to back" : "updates to one vertex behind held reads");
-      bank = pick(16);
+    // another vertex of the bank. Flowing freely, few of them merge.
+    model_case("updates to one vertex back to back");
+    bank = pick(16);
+    v = vertex_of(fresh_vertex(bank));
+    w = vertex_of(fresh_vertex(bank));
+    watch(v);
+    watch(w);
+    for (int k = 0; k < 2 * (DEPTH_HIGH + 2) + 1; k++)
+      send_one(k % IN_LANES, v, 32'h0000_2000 + 32'(k));
+    send_one(pick(IN_LANES), w, 32'h0000_2100);
+    wait_offers(400);
+    wait_owed(400);
+    expect_winners("updates to one vertex back to back", v, {32'h0000_2000});
+    expect_winners("vertex after merged updates", w, {32'h0000_2100});
+    fence();
+    read_merges(merges_after);
+
+    // The same behind a stalled lane, in every bank. The winners ahead fill
+    // the lane's path and the bank stops reading, so the first updates to u
+    // and to v wait in two places of the merge buffer. Every later update to
+    // either must merge, and no other update can, so MERGE_COUNT rises by
+    // exactly the number of repeats.
+    for (bank = 0; bank < 16; bank++) begin
+      model_case($sformatf("updates to two vertices behind held reads, bank %0d", bank));
       burst.delete();
-      if (stalled == 1) begin
-        hold_lane(bank % OUT_LANES);
-        clocks(2);
-        for (int k = 0; k < PATH_WINNERS; k++) begin
-          burst.push_back(vertex_of(fresh_vertex(bank)));
-          watch(burst[k]);
-          send_one(k % IN_LANES, burst[k], 32'h0000_2200 + 32'(k));
-        end
-        clocks(40);
+      hold_lane(bank % OUT_LANES);
+      clocks(2);
+      for (int k = 0; k < PATH_WINNERS; k++) begin
+        burst.push_back(vertex_of(fresh_vertex(bank)));
+        watch(burst[k]);
+        send_one((k + bank) % IN_LANES, burst[k], 32'h0000_2200 + 32'(k));
       end
+      clocks(40);
+      u = vertex_of(fresh_vertex(bank));
       v = vertex_of(fresh_vertex(bank));
       w = vertex_of(fresh_vertex(bank));
+      watch(u);
       watch(v);
       watch(w);
-      for (int k = 0; k < 2 * (DEPTH_HIGH + 2) + 1; k++)
-        send_one(k % IN_LANES, v, 32'h0000_2000 + 32'(k));
+      for (int k = 0; k < BANK_REPEATS; k++) begin
+        send_one((k + bank) % IN_LANES, u, 32'h0000_2300 + 32'(k));
+        send_one((k + bank + 1) % IN_LANES, v, 32'h0000_2400 + 32'(k));
+      end
       send_one(pick(IN_LANES), w, 32'h0000_2100);
       clocks(40);
       egress_mode = EGRESS_ON;
@@ -1444,9 +1519,16 @@ module pau_tb;
       wait_owed(400);
       foreach (burst[k])
         expect_winners("winners that hold the reads", burst[k], {32'h0000_2200 + 32'(k)});
-      expect_winners("updates to one vertex back to back", v, {32'h0000_2000});
+      expect_winners("updates to u behind held reads", u, {32'h0000_2300});
+      expect_winners("updates to v behind held reads", v, {32'h0000_2400});
       expect_winners("vertex after merged updates", w, {32'h0000_2100});
       fence();
+
+      merges_before = merges_after;
+      read_merges(merges_after);
+      if (merges_after - merges_before != 32'(2 * (BANK_REPEATS - 1)))
+        fail($sformatf("bank %0d: MERGE_COUNT rose by %0d for %0d updates to each of two vertices behind held reads, expected %0d",
+                       bank, merges_after - merges_before, BANK_REPEATS, 2 * (BANK_REPEATS - 1)));
     end
     model_case("");
 
@@ -2070,6 +2152,14 @@ module pau_tb;
     int          length;
     int          access_cycles;
     longint      start;
+    int          kind;
+    int          delay;
+    int          gap;
+    int          next_start;
+    real         phase;
+    bit          hung;
+    bit          first_done;
+    bit          next_go;
 
     start_up();
     reset_stuck_winners();
@@ -2216,6 +2306,66 @@ module pau_tb;
           fail($sformatf("VERTEX_BASE write completed before an APB reset at offset %0d was lost", offset));
         reg_check(A_STATUS);
       end
+
+    // APB reset across an access, with the next access begun during the
+    // reset or just after it, from a master that holds it until pready.
+    // Sometimes a second reset follows after a short gap. The next access
+    // reads ID, so a response left over from the first one would show.
+    for (int round = 0; round < 24; round++) begin
+      kind       = pick(3);
+      delay      = pick(7);
+      length     = 4 + pick(3);
+      gap        = pick(2) == 0 ? 0 : 1 + pick(3);
+      next_start = pick(6) - 3;
+      phase      = 0.3 + 0.1 * pick(95);
+      old_base   = model.base_in_use;
+      first_done = 1'b0;
+      next_go    = 1'b0;
+      fork
+        begin
+          apb_access(kind == 2, kind == 1 ? A_STATUS : A_BASE, old_base, value, error, aborted);
+          if (!aborted && !error && kind == 0 && value != old_base)
+            fail($sformatf("VERTEX_BASE read before an APB reset returned %h, expected %h", value, old_base));
+          first_done = 1'b1;
+        end
+        begin
+          @(posedge pclk);
+          repeat (delay) @(posedge pclk);
+          #(phase);
+          presetn = 1'b0;
+          for (int edge_index = 0; edge_index < length; edge_index++) begin
+            @(posedge pclk);
+            if (edge_index == length + next_start)
+              next_go = 1'b1;
+          end
+          #(phase);
+          presetn = 1'b1;
+          if (gap != 0) begin
+            repeat (gap) @(posedge pclk);
+            #(phase);
+            presetn = 1'b0;
+            repeat (4) @(posedge pclk);
+            #(phase);
+            presetn = 1'b1;
+          end
+          repeat (next_start < 0 ? 0 : next_start) @(posedge pclk);
+          next_go = 1'b1;
+        end
+        begin
+          wait (first_done && next_go);
+          #1.5;
+          apb_held_read(A_ID, value, error, hung);
+          if (hung)
+            fail($sformatf("ID read begun at %0d around an APB reset of %0d cycles (gap %0d) not answered", next_start, length, gap));
+          else if (error || value != model.id_value())
+            fail($sformatf("ID read begun at %0d around an APB reset of %0d cycles (gap %0d): PSLVERR %b data %h",
+                           next_start, length, gap, error, value));
+        end
+      join
+      if (kind == 2)
+        settle_base(old_base, old_base, 1'b1);
+      reg_check(A_BASE);
+    end
 
     // Core reset in each core cycle of an access
     for (int offset = 0; offset < access_cycles + 6; offset++) begin
@@ -2634,6 +2784,7 @@ module pau_tb;
     commit_cycle    = -1;
     operations_issued = 0;
     operations_done   = 0;
+    read_result       = '0;
     cycle        = 0;
     errors       = 0;
     finished     = 1'b0;
