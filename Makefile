@@ -11,8 +11,9 @@
 #   make check-utilization  starting utilization of the scan-inserted netlist
 #   make outline            core and die size from the base trial netlist
 #   make check-slvt         SLVT share of the placed cells
+#   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
-#   make test               sign-off lock, design, bench and mutants, then ci-flow and check-floorplan
+#   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
 #
@@ -46,7 +47,7 @@ $(error REV must be base or final)
 endif
 
 .PHONY: synth floorplan place-global place cts route finish final-rtl ci-flow \
-        check-flow early check-floorplan check-utilization outline check-slvt layout-image test model
+        check-flow early check-floorplan check-utilization outline check-slvt count-hold layout-image test model
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -139,6 +140,9 @@ outline:
 check-slvt:
 	ODB_FILE=$(ODB) $(call RUN,scripts/slvt_share.tcl,slvt_share)
 
+count-hold:
+	ODB_FILE=$(ODB) $(call RUN,scripts/sram_hold_buffers.tcl,sram_hold_buffers)
+
 # ---------------------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------------------
@@ -156,7 +160,7 @@ layout-image:
 # ---------------------------------------------------------------------------
 
 test:
-	signoff run signoff/pau.toml --only lock,design,bench,mutants
+	signoff run signoff/pau.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory REV=base check-floorplan
 

@@ -69,6 +69,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 
 # ---------------------------------------------------------------------------
@@ -77,3 +78,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Buffers from repair after global routing come without supply connections.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
