@@ -22,8 +22,11 @@ pairs, ingress on the west edge, egress on the east edge.
 
 The design is **not signed off**. The RTL, bench, models and constraints are
 complete for both revisions, and both revisions are placed at full size. The
-clock tree, routing, GDS and the full `signoff run` are the next work. Open
-items stand in `signoff/pending`.
+base revision has its clock tree and global route (runs/clock_tree.rst);
+detailed routing, GDS and the full `signoff run` of both revisions are the
+next work. No `signoff run` has judged a routed database yet, so
+`signoff/pending` holds no rows. The outline below is derived from the trial
+netlist and is not yet frozen.
 
 ## Targets and results
 
@@ -32,8 +35,9 @@ uses ideal clocks.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +127.1 ps placed | +115.2 ps placed | runs/placement.rst, c83a408 |
-| Hold slack at the fast corner | >= 0 | not measured (no clock tree) | not measured | |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +127.1 ps placed; +0.45 ps after global route (flow estimate) | +115.2 ps placed | runs/placement.rst, runs/clock_tree.rst |
+| Hold slack at the fast corner | >= 0 | +14.9 ps after global route (flow estimate) | not measured | runs/clock_tree.rst |
+| Hold buffers at the SRAM inputs (review R8) | budget about 4,700 | 90 (9,066 in all) | not measured | runs/clock_tree.rst |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, aab2311 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, aab2311 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 53.21 % | runs/placement.rst |
@@ -106,7 +110,7 @@ CI runs `.ci/run`, which installs its packages and calls the test command:
 
     make test
 
-It runs `signoff run signoff/pau.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/pau.toml --only lock,design,bench,mutants,coverage`, the
 base revision's flow through global placement with the flow's own checks,
 early sign-off on the placed database, and the floorplan check.
 
