@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # Makefile  Implementation flow and checks of the PAU block
 #
-#   make synth | floorplan | place | cts | route | finish   flow stage, REV=base|final
+#   make synth | floorplan | place | cts | grt | route | finish   flow stage, REV=base|final
 #   make place-global       floorplan and global placement only
 #   make final-rtl          final revision RTL: rtl/ patched by eco/pau_final.patch
 #   make ci-flow            base revision to global placement, flow checks, early sign-off
@@ -10,9 +10,12 @@
 #   make check-floorplan    placed design and settings against the floorplan and scan plan
 #   make check-utilization  starting utilization of the scan-inserted netlist
 #   make outline            core and die size from the base trial netlist
+#   make pin-table          pin position table of the design plan, from the base layout
 #   make check-slvt         SLVT share of the placed cells
 #   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
+#   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
+#   make signoff            both revisions to GDS, both sign-off runs and every own check
 #   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
@@ -46,8 +49,8 @@ ifeq ($(filter $(REV),base final),)
 $(error REV must be base or final)
 endif
 
-.PHONY: synth floorplan place-global place cts route finish final-rtl ci-flow \
-        check-flow early check-floorplan check-utilization outline check-slvt count-hold layout-image test model
+.PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
+        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt count-hold layout-image test model
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -73,7 +76,10 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-route: cts
+grt: cts
+	$(ORFS) grt
+
+route: grt
 	$(ORFS) route
 
 finish: route
@@ -134,6 +140,11 @@ check-floorplan:
 check-utilization:
 	ODB_FILE=$(CURDIR)/$(RESULTS)/2_1_floorplan.odb $(call RUN,scripts/start_utilization.tcl,start_utilization)
 
+# The pin table of the design plan, from the base layout
+pin-table:
+	ODB_FILE=$(CURDIR)/build/base/results/asap7/pau/base/3_place.odb TABLE_FILE=$(CURDIR)/doc/pin_positions.rst \
+	    $(call RUN,scripts/pin_table.tcl,pin_table)
+
 outline:
 	ODB_FILE=$(CURDIR)/build/base/results/asap7/pau/base/2_1_floorplan.odb $(call RUN,scripts/outline.tcl,outline)
 
@@ -142,6 +153,46 @@ check-slvt:
 
 count-hold:
 	ODB_FILE=$(ODB) $(call RUN,scripts/sram_hold_buffers.tcl,sram_hold_buffers)
+
+# ---------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ---------------------------------------------------------------------------
+
+VIEW_DIR := $(CURDIR)/build/views/$(if $(filter final,$(REV)),pau_final,pau)
+
+views: finish
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=layout VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_layout)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=slow VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_slow)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=fast VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_fast)
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/pau.gds
+	cp constraints/pau_func.sdc constraints/pau_shift.sdc $(VIEW_DIR)/
+
+# Both revisions to GDS and views, then every sign-off run and own check. A
+# failing step does not stop the others, and the target fails at the end if
+# any did.
+SIGNOFF_STEPS := \
+    "signoff run signoff/pau.toml --out build/signoff/pau" \
+    "signoff run signoff/pau_final.toml --out build/signoff/pau_final" \
+    "$(MAKE) --no-print-directory check-pins" \
+    "$(MAKE) --no-print-directory check-reset" \
+    "$(MAKE) --no-print-directory REV=base check-scan ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=final check-scan ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=base check-utilization" \
+    "$(MAKE) --no-print-directory REV=final check-utilization" \
+    "$(MAKE) --no-print-directory REV=base check-slvt ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=final check-slvt ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=base count-hold ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=final count-hold ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb"
+
+signoff:
+	$(MAKE) --no-print-directory REV=base views
+	$(MAKE) --no-print-directory REV=final views
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if ! eval "$$step"; then echo "signoff: FAILED $$step"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # ---------------------------------------------------------------------------
 # Layout picture

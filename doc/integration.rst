@@ -132,20 +132,18 @@ labels.
 7. Outline and pins
 ===================
 
-The outline is a rectangle, wider east-west than north-south. It is fixed at
+The outline is a rectangle, wider east-west than north-south. It was fixed at
 RTL freeze, and the outline, the pin positions and the pin order never change
 after that. Both revisions use the same outline and pins. The figures are given
-in the following table. The outline in it is the flow's first estimate, and the
-area counted so far needs a larger one, so the frozen figures are to be taken
-from the floorplan run at RTL freeze.
+in the following table.
 
 .. table:: Outline and pins
 
    ============  ======================  ===================================================
    Item          Figure                  Remark
    ============  ======================  ===================================================
-   Core          264.76 x 131.22 um      first estimate, resized at RTL freeze
-   Outline       269.08 x 135.54 um      first estimate, resized at RTL freeze
+   Core          264.762 x 154.440 um    51.5% starting utilization of the base revision
+   Outline       269.082 x 158.760 um    42,720 um2, core plus 2.16 um on every side
    West edge     528 pins on M4          ingress lanes 0 to 7, north to south
    East edge     264 pins on M4          egress lanes 0 to 3, north to south
    South edge    119 pins on M5          clocks, resets, APB and scan
@@ -154,9 +152,10 @@ from the floorplan run at RTL freeze.
    ============  ======================  ===================================================
 
 The clock, reset and APB pins stand together in one channel mouth near the
-middle of the south edge, with ``clk`` at its east end. The scan inputs stand
-at the south-west corner and the scan outputs at the south-east corner. The
-exact pin order is given in the Chudleigh-PAU design plan, section 6.4. Signals
+middle of the south edge, with ``rst_n`` and ``clk`` at its west end. The scan
+inputs stand at the south-west corner and the scan outputs at the south-east
+corner. The exact pin order and positions are given in the Chudleigh-PAU design
+plan, section 6.4. Signals
 use M1 to M7 inside the block, and the chip routes no signal over it. The
 block's static drop is held to 3% on each rail below its supply pins. The
 chip's drop above those pins adds to it, so the chip's own drop budget must
@@ -176,14 +175,15 @@ databases, into ``build/views/pau`` (base) and ``build/views/pau_final``
    ========  ======================================  ==============================================
    GDS       ``pau.gds``                             Layout, with the kit's cells and SRAMs merged
    LEF       ``pau.lef``                             Abstract, pins, M1 to M7 obstructed
-   Liberty   ``pau_ss.lib``, ``pau_tt.lib``,         Timing model at each corner
-             ``pau_ff.lib``
+   DEF       ``pau.def``                             Placed and routed layout
+   Liberty   ``pau_slow.lib``, ``pau_fast.lib``      Timing model at each corner, one corner a run
    Netlist   ``pau.v``                               Final netlist with scan, SRAMs as instances
    SPEF      ``pau.spef``                            Extracted parasitics
    SDC       ``pau_func.sdc``, ``pau_shift.sdc``     Constraints of the two modes
    ========  ======================================  ==============================================
 
-The SRAM's Liberty view is typical only and is derated by 10% at the other
+The timing models are written without the SDC's port driver, so that a top
+does not count it twice. The SRAM's Liberty view is typical only and is derated by 10% at the other
 corners, so every figure that passes through a macro rests on that estimate.
 
 9. Status

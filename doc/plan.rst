@@ -462,12 +462,13 @@ north to south as their pins.
 6.2 Geometry
 ------------
 
-The flow is set up with a core of 264.76 by 131.22 um inside a die of 269.08 by
-135.54 um. The height is two macro rows of 42 um and a band of about 47.2 um,
-with the north row snapped to the M4 grid just below the core edge. The width
-is a west strip of 19.98 um, four groups of 57.44 um (two macros and a 24 um
-channel) and an east strip of 15.02 um. The x positions, measured from the west
-core edge, are listed in the following table. Both macro rows use the same x
+The outline is frozen with a core of 264.762 by 154.440 um inside a die of
+269.082 by 158.760 um (42,720 um2), with a margin of 2.16 um on every side. The
+height is two macro rows of 42 um and a band of 70.44 um, with the north row
+snapped to the M4 grid just below the core edge. The width is a west strip of
+19.98 um, four groups of 57.44 um (two macros and a 24 um channel) and an east
+strip of 15.022 um. The x positions, measured from the west core edge, are
+listed in the following table. Both macro rows use the same x
 positions.
 
 .. table:: Positions along the core (um)
@@ -484,11 +485,9 @@ positions.
    ==========  =================  =================  =================
 
 Each macro has a placement keep-out of 2 um along its pin edge and 1.08 um
-(four rows) along its band edge. This outline is a first estimate. At the area
-estimated in section 11.1 it gives a starting utilization of about 54%, above
-the specification's 51.5%, so the outline is resized at RTL freeze from the
-trial netlist, by widening the strips or raising the band. It never changes
-after that.
+(four rows) along its band edge. The outline, the pin positions and the pin
+order are frozen with the RTL and never change. Section 11.1 gives the
+derivation.
 
 6.3 Routing and density
 -----------------------
@@ -528,24 +527,34 @@ are given in the following table.
    West   528   M4     Ingress lanes 0 to 7, from north to south
    East   264   M4     Egress lanes 0 to 3, from north to south
    South  119   M5     ``clk``, ``rst_n`` and APB in the south mouth of group 1's
-                       channel (x about 94 to 118 um), scan at the strips' south ends
+                       channel (x about 97.7 to 118.9 um), scan at the strips' south ends
    =====  ====  =====  ==============================================================
 
-Each ingress lane occupies one eighth of the west edge, about 16.4 um, with its
+Each ingress lane occupies one eighth of the west edge, about 16.3 um, with its
 66 pins in this order from north to south: ``req_valid[i]``, ``req_ready[i]``,
-``req_vertex[32i+31]`` down to ``req_vertex[32i]``, then ``req_parent[32i+31]``
-down to ``req_parent[32i]``. The pin pitch within a lane is 0.24 um. Each
-egress lane occupies one quarter of the east edge, with ``out_valid[j]``,
-``out_ready[j]``, ``out_vertex`` and ``out_parent`` in the same pattern.
+``req_vertex[32i]`` up to ``req_vertex[32i+31]``, then ``req_parent[32i]`` up
+to ``req_parent[32i+31]``. Two free slots separate the lanes. Each egress lane
+occupies one quarter of the east edge, with ``out_valid[j]``, ``out_ready[j]``,
+``out_vertex`` and ``out_parent`` in the same pattern.
 
 The middle of the south edge is the back-to-back macro pair of groups 1 and 2,
-so the clock and APB pins use the mouth of group 1's south channel, at a 0.24
-um pitch. From west to east they are ``pclk``, ``presetn``, ``psel``,
-``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``,
-``pready``, ``pslverr``, ``rst_n`` and ``clk``, so that ``clk`` is nearest the
-middle of the band. ``scan_en``, ``test_mode`` and ``scan_in[15:0]`` stand at
-the south end of the west strip, and ``scan_out[15:0]`` at the south end of the
-east strip. The supply pins are the M8 and M9 straps of section 8.
+so the clock, reset and APB pins use the mouth of group 1's south channel. From
+west to east they are ``rst_n``, ``clk``, ``pclk``, ``presetn``, ``psel``,
+``penable``, ``pwrite``, ``paddr[0]`` up to ``paddr[11]``, ``pwdata[0]`` up to
+``pwdata[31]``, ``prdata[0]`` up to ``prdata[31]``, ``pready`` and
+``pslverr``. Free slots keep a track pair clear on each side of ``clk`` and
+``pclk``. ``scan_en``, ``test_mode`` and ``scan_in[0]`` up to ``scan_in[15]``
+stand at the south end of the west strip, and ``scan_out[0]`` up to
+``scan_out[15]`` at the south end of the east strip.
+
+The positions are frozen with the outline. The following table gives every run
+of evenly spaced pins in the base layout, in the order above. West and east
+runs are listed from north to south and south runs from west to east. Pins are
+0.2 um long and 0.024 um wide, drawn from the die edge inward.
+
+.. include:: pin_positions.rst
+
+The supply pins are the M8 and M9 straps of section 8.
 
 7. Clock structure
 ==================
@@ -555,13 +564,14 @@ channel into the band. A root buffer near the middle of the band drives a trunk
 along the band on M6, with double width and spacing, and branches on M5 and M7
 that feed the west strip, the eight channels and the east strip. The trunk
 buffers are large (BUFx12 class) to keep the clock-pin slew within the sign-off
-limit of 60 ps at the typical corner. The insertion delay is estimated at about
-300 ps, to be measured after clock-tree synthesis.
+limit of 60 ps at the typical corner. After the base revision's clock tree,
+the ungated registers were clocked at 351 to 377 ps and the gated ones at 366
+to 395 ps at the slow corner (run record "Base clock tree and global route").
 
 Each bank's clock gate stands at its channel's mouth. Below it the bank's
 registers form one tree, and the SRAM clock pin is connected to that tree after
-it is built, at a point ahead of the register leaves. The macro is then clocked
-about 20 ps earlier than the bank's registers (estimate). This helps hold on
+it is built, through a buffer of its own beside the clock gate. The macro is
+then clocked 25 to 45 ps earlier than the bank's registers (same run). This helps hold on
 the macro's 74 inputs, where it replaces delay buffers, and it gives the loop
 the same amount of extra time, because the loop starts at the macro and ends at
 a register. It costs the same amount on the paths into the macro, which have
@@ -569,9 +579,9 @@ several hundred picoseconds to spare.
 
 The remaining units hold about 30% of the flip-flops, mostly in groups loaded
 under an enable (lane buffers, crossbar registers, east queues and egress
-buffers). The specification asks for clock gating throughout, so synthesis is
-to gate those groups with the same ICG cell. The number of gates is to be
-measured at trial synthesis. The port registers (lane buffers, ``req_ready``
+buffers). The specification asks for clock gating throughout. These groups
+are not gated yet and hold their values through multiplexers, which the README
+lists as open. The port registers (lane buffers, ``req_ready``
 and the egress buffers) sit at their pins on leaves balanced to within 30 ps of
 the mean clock arrival, because the port budgets count from that mean.
 
@@ -680,8 +690,31 @@ outline, which gives about 54%. On the resized core the final revision's 8%
 more logic gives about 53.2%, against the limit of 56%. On the present core it
 would give about 55.7%, which leaves almost no room for growth in the final
 revision. The cell count, the area and the choice of ``MERGE_DEPTH`` (the depth
-from 2 to 6 whose count comes nearest 47,000) are to be measured at trial
+from 2 to 6 whose count comes nearest 47,000) were measured at trial
 synthesis, and the outline follows from them.
+
+The frozen outline is derived from the base scan-inserted netlist at
+``MERGE_DEPTH`` 2 (68,189 cells, 12,195 scan flip-flops, 9,821.0 um2 of cells
+without taps) and the 11,235.8 um2 of the 16 macros, by ``make outline``. At
+the specification's 51.5% these need a core of 40,887 um2. The width is taken
+from the floorplan of section 6.2 (264.76 um), the height is rounded to whole
+rows (572 rows of 0.27 um, 154.44 um), and the width is then trimmed to whole
+sites (4,903 sites of 0.054 um, 264.762 um), which leaves the east strip at
+15.022 um. The starting utilizations that ``make check-utilization`` measures
+in this outline are given in the following table.
+
+.. table:: Starting utilization in the frozen outline
+
+   ========  =========  ===============  =============  ===========  =======
+   Revision  Cells      Cell area (um2)  Macros (um2)   Utilization  Limit
+   ========  =========  ===============  =============  ===========  =======
+   Base      68,189     9,821.0          11,235.8       51.50%       51.5%
+   Final     75,846     10,520.1         11,235.8       53.21%       56%
+   ========  =========  ===============  =============  ===========  =======
+
+The measured netlist is about 45% larger than the estimate above, mainly
+because the registers outside the banks hold their values with multiplexers
+rather than clock gates. The README lists this as open.
 
 Clock-tree buffers, hold buffers and timing repair add area after the start.
 The hold buffers at the SRAM inputs would be about 4,700 cells with no early

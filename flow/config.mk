@@ -81,3 +81,4 @@ export MAX_ROUTING_LAYER = M7
 
 # Buffers from repair after global routing come without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_detail_route.tcl

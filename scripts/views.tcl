@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# views.tcl  Hand-off views of a routed database
+# ---------------------------------------------------------------------------
+# Runs in the flow's environment (make views). VIEW is "layout" for the LEF,
+# DEF, netlist and SPEF, or a corner (slow, fast) for that corner's Liberty.
+
+foreach name {ODB_FILE VIEW VIEW_DIR PAU_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "views: $name is not set"
+    }
+}
+if {![file exists $::env(ODB_FILE)]} {
+    error "views: no database $::env(ODB_FILE)"
+}
+file mkdir $::env(VIEW_DIR)
+set stem $::env(VIEW_DIR)/pau
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# One corner a session. With both loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+switch -- $::env(VIEW) {
+    layout  -
+    slow    { set libraries $::env(SLOW_LIB_FILES) }
+    fast    { set libraries $::env(FAST_LIB_FILES) }
+    default { error "views: unknown view $::env(VIEW)" }
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $::env(ODB_FILE)
+
+# ---------------------------------------------------------------------------
+# Layout views
+# ---------------------------------------------------------------------------
+
+if {$::env(VIEW) eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $stem.lef
+    write_def $stem.def
+    write_verilog -remove_cells [find_physical_only_masters] $stem.v
+
+    # Extraction drops the router's patches, so the DEF is written first.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stem.spef
+    if {![file exists $stem.spef] || [file size $stem.spef] == 0} {
+        error "views: extraction wrote no SPEF"
+    }
+    puts "views: LEF, DEF, netlist and SPEF in $::env(VIEW_DIR)"
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Timing view of one corner
+# ---------------------------------------------------------------------------
+
+if {![file exists $stem.spef]} {
+    error "views: $stem.spef is missing, write the layout views first"
+}
+read_spef $stem.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(PAU_SDC)
+set_propagated_clock [all_clocks]
+
+# The model must not carry the SDC's port driver into every arc, or the top
+# reads hold from it too optimistically.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name pau_$::env(VIEW) $stem\_$::env(VIEW).lib
+puts "views: $stem\_$::env(VIEW).lib"
