@@ -12,6 +12,7 @@
 #   make outline            core and die size from the base trial netlist
 #   make pin-table          pin position table of the design plan, from the base layout
 #   make check-slvt         SLVT share of the placed cells
+#   make check-scan         scan shift through every chain of a database (ODB=...)
 #   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
@@ -50,7 +51,7 @@ $(error REV must be base or final)
 endif
 
 .PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
-        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt count-hold layout-image test model
+        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan count-hold layout-image test model
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -150,6 +151,10 @@ outline:
 
 check-slvt:
 	ODB_FILE=$(ODB) $(call RUN,scripts/slvt_share.tcl,slvt_share)
+
+check-scan:
+	@test -n "$(ODB)" || { echo "check-scan: give ODB=" >&2; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(ODB)
 
 count-hold:
 	ODB_FILE=$(ODB) $(call RUN,scripts/sram_hold_buffers.tcl,sram_hold_buffers)
