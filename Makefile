@@ -13,6 +13,8 @@
 #   make pin-table          pin position table of the design plan, from the base layout
 #   make check-slvt         SLVT share of the placed cells
 #   make check-scan         scan shift through every chain of a database (ODB=...)
+#   make check-reset        four-state reset simulation of both revisions
+#   make check-pins         pin positions of base against final (BASE_ODB=, FINAL_ODB=)
 #   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
@@ -51,7 +53,7 @@ $(error REV must be base or final)
 endif
 
 .PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
-        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan count-hold layout-image test model
+        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan check-reset check-pins count-hold layout-image test model
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -155,6 +157,17 @@ check-slvt:
 check-scan:
 	@test -n "$(ODB)" || { echo "check-scan: give ODB=" >&2; exit 1; }
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(ODB)
+
+check-reset: final-rtl
+	scripts/reset_xcheck.sh rtl base
+	scripts/reset_xcheck.sh build/final/rtl final
+
+BASE_ODB  ?= build/base/results/asap7/pau/base/6_final.odb
+FINAL_ODB ?= build/final/results/asap7/pau/final/6_final.odb
+
+check-pins:
+	BASE_ODB=$(BASE_ODB) FINAL_ODB=$(FINAL_ODB) PIN_LIST_DIR=build/xcheck/pins \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/compare_pins.tcl
 
 count-hold:
 	ODB_FILE=$(ODB) $(call RUN,scripts/sram_hold_buffers.tcl,sram_hold_buffers)

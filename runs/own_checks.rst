@@ -34,7 +34,34 @@ The runs are listed in the following table.
    ``check-flow``          floorplan database before scan stitching, and    failed on unstitched scan inputs and on
                            placement before ``global_connect``              9,512 unconnected supply pins
    ``make model``          each model with a seeded fault (13 variants)     each stops on its own error
+   ``check-scan``          base layout netlist with the SI nets of two      fails, chains 1 and 2 reach each other's
+                           flip-flops swapped (``tests/own_checks/``        ``scan_out``
+                           ``scan_bad.py``)
+   ``check-scan``          same netlist with one flip-flop's SE tied low    fails, chain 11 has 1,610 of 3,233 bits
+                                                                            wrong
+   ``check-reset``         RTL copy without the reset of the bridge's       fails in 4 of 4 runs, ``pready`` unknown
+                           request flip-flop                                at power-up
+   ``check-reset``         RTL copy without the reset of the sweeper's      fails, ``req_ready`` unknown at power-up
+                           ``array_valid``
+   ``check-reset``         RTL copy without the reset of the egress         fails, ``out_valid`` unknown
+                           ``head_valid``
+   ``check-reset``         a missing RTL file, a missing folder, a 5 s      fails in each case
+                           time-out
+   ``check-pins``          final placed database with ``req_valid[3]``      fails with the pin's two positions
+                           moved by 96 and by 1 database unit
+   ``check-pins``          final placed database with ``out_ready[2]``      fails with 3 differences
+                           renamed and ``scan_in[5]`` removed
+   ``check-pins``          no pins, a truncated file, a missing database,   fails in each case
+                           the same file twice
    ======================  ===============================================  ==========================================
+
+Two faults were not caught. An RTL copy without the reset of the
+``req_ready`` flip-flops, and one without the reset of the ``pready``
+flip-flop, both pass ``check-reset``, because other reset logic drives their
+inputs to 0 within one cycle, so they never hold an unknown value at the
+sampling points. A port that hands shake while its logic is in reset is the
+business of the bench's reset runs, not of the four-state check. Both misses
+stand as listed weaknesses of the check.
 
 The tool's own lines for two of them:
 
@@ -45,3 +72,15 @@ The tool's own lines for two of them:
    Error: check_floorplan.tcl, 457 check_floorplan: 10 failures
 
    Error: slvt_share.tcl, 34 slvt_share: SLVT 30.3 % of 66919 cells is above 25 %
+
+       1  clk         0  even    FAIL trace: reaches scan_out[2] (929 flip-flops traced)
+       2  clk         0  even    FAIL trace: reaches scan_out[1] (687 flip-flops traced)
+   scan shift: 14 of 16 chains pass
+
+   [bad/sim_bridge_request together] X     power-up together   pready = 1'bx at 92.345 ns
+   reset_xcheck: FAIL bad/sim_bridge_request: 4 of 4 runs failed
+
+   compare_pins: DIFF pin req_valid[3]
+       base:  INPUT SIGNAL (M4 0.000 95.328 0.200 95.352)
+       final: INPUT SIGNAL (M4 0.000 95.424 0.200 95.448)
+   compare_pins: FAIL 1 differences between base and final
