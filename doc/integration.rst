@@ -183,14 +183,17 @@ databases, into ``build/views/pau`` (base) and ``build/views/pau_final``
    ========  ======================================  ==============================================
 
 The timing models are written without the SDC's port driver, so that a top
-does not count it twice. The SRAM's Liberty view is typical only and is derated by 10% at the other
+does not count it twice.
+
+The SRAM's Liberty view is typical only and is derated by 10% at the other
 corners, so every figure that passes through a macro rests on that estimate.
 
 9. Status
 =========
 
-At the time of writing nothing has been signed off. No synthesis, layout or
-sign-off run has been made, and every figure in the design plan is an estimate.
-The outline and pins are not frozen yet. The final revision also awaits the
-graph-software customer's approval of its tie rule. Open items are listed in
-``signoff/pending`` with their figures as runs are made.
+Neither revision is signed off. Both are routed to GDS in the frozen outline
+with identical pins, and both have been through ``signoff run``. The figures,
+the failing items and the open work are listed in the README and in the run
+record "Detailed routing, ECO and first sign-off", and every failing item
+stands in ``signoff/pending`` with its figure. The final revision also awaits
+the graph-software customer's approval of its tie rule.

@@ -82,3 +82,18 @@ export MAX_ROUTING_LAYER = M7
 # Buffers from repair after global routing come without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_detail_route.tcl
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Timing ECO with extracted parasitics, ahead of the final database and GDS.
+# It is off until its detailed routing passes on the routed base revision
+# (PAU_ECO=1 on make's command line runs it).
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/pre_final_report.tcl
+export PAU_ECO              ?= 0
+
+# The finish stage erases the other stages' variables, so the ECO takes its
+# margin and cell list under names of its own.
+export PAU_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export PAU_DONT_USE          = $(DONT_USE_CELLS)

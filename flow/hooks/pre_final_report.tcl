@@ -1,0 +1,257 @@
+# ---------------------------------------------------------------------------
+# pre_final_report.tcl  Timing ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# Global-route estimates missed long detoured nets, which showed up only once
+# the routed database was extracted. Repair here with extracted parasitics,
+# route the changed nets again, and let the final report write the result.
+
+if {[env_var_equals PAU_ECO 0]} {
+    puts "eco: skipped, PAU_ECO is 0"
+    return
+}
+foreach name {PAU_DONT_USE PAU_HOLD_MARGIN} {
+    if {![env_var_exists_and_non_empty $name]} {
+        error "eco: $name is not set"
+    }
+}
+
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+
+orfs_write_db $eco_dir/routed.odb
+set openroad_bin [info nameofexecutable]
+exec env ECO_ODB=$eco_dir/routed.odb ECO_SPEF=$eco_dir/routed.spef \
+    $openroad_bin -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PAU_FLOW)/eco_extract.tcl > $eco_dir/extract.log 2>@1
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/routed.spef
+}
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------------------
+# Snapshot of cells and connections
+# ---------------------------------------------------------------------------
+
+proc pau_eco_cells {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc pau_eco_nets {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+set cells_before [pau_eco_cells $block]
+set nets_before  [pau_eco_nets $block]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# Scan ports come after the flow's port buffering, so some meet a flip-flop
+# directly. Give each port that reaches anything but a buffer one of its own.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    set box [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers inserted"
+
+set_dont_use $::env(PAU_DONT_USE)
+# Both modes hold test_mode and scan_en constant, and repair_design leaves
+# constant nets alone. The inverted test_mode fans out to the reset gates of
+# every unit, and its long wires broke the slew limit, so release both for
+# this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Extracted parasitics leave less to cover than the flow's estimates, so hold
+# is repaired to a third of the flow's margin here, to keep the change small.
+repair_timing -hold -hold_margin [expr {$::env(PAU_HOLD_MARGIN) / 3.0}]
+
+# Only new and resized cells move. Cells moved by legalization lost the pin
+# access of their neighbours' wires in the first trial (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $cells_before $name] eq $now} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Wires of changed nets
+# ---------------------------------------------------------------------------
+
+set changed {}
+set cells_after [pau_eco_cells $block]
+set nets_after  [pau_eco_nets $block]
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set changed $name 1
+    }
+}
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+# The wires of nets beside a changed cell go too, since the cell can block
+# the pin access that those wires were drawn for.
+set halo [expr {2 * $dbu}]
+set bin  [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set beside 0
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                    if {![dict exists $changed [$net getName]]} {
+                        dict set changed [$net getName] 1
+                        incr beside
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: $beside nets beside changed cells"
+
+set destroyed 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ---------------------------------------------------------------------------
+# Routing, fill and supplies
+# ---------------------------------------------------------------------------
+
+# A pin that lost its access point stops the router (DRT-1231). Remove the
+# wire of that pin's net as well and route again, twice at most.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+set log_file $::env(LOG_DIR)/6_report.tmp.log
+for {set attempt 1} {1} {incr attempt} {
+    set log_start [file size $log_file]
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set handle [open $log_file r]
+    seek $handle $log_start
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+        error "eco: DRT-1231 without a pin name in $log_file"
+    }
+    foreach {line pin_name} $pins {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: attempt $attempt, wire of [$net getName] removed for $pin_name"
+    }
+}
+if {[detailed_route_num_drvs] > 0} {
+    error "eco: detailed routing left [detailed_route_num_drvs] violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/routed.spef
+}
+puts "eco: after repair, changed nets estimated from placement"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
