@@ -154,9 +154,9 @@ dict for {name cell} $cells_after {
         }
     }
 }
-# The wires of nets beside a changed cell go too, since the cell can block
-# the pin access that those wires were drawn for.
-set halo [expr {2 * $dbu}]
+# The wires of nets on cells that touch a changed cell go too, since the
+# cell can block the pin access that those wires were drawn for.
+set halo [expr {$dbu / 2}]
 set bin  [expr {5 * $dbu}]
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -168,9 +168,9 @@ dict for {name cell} $cells_after {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
     set box [[$block findInst $name] getBBox]
     set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
+    set y0 [$box yMin]
     set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
+    set y1 [$box yMax]
     for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
         for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
             if {![dict exists $bins $bx,$by]} continue
@@ -189,7 +189,7 @@ dict for {name cell} $cells_after {
         }
     }
 }
-puts "eco: $beside nets beside changed cells"
+puts "eco: $beside nets on cells that touch changed cells"
 
 set destroyed 0
 foreach name [dict keys $changed] {
@@ -212,7 +212,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # A pin that lost its access point stops the router (DRT-1231). Remove the
 # wire of that pin's net as well and route again, twice at most.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-set log_file $::env(LOG_DIR)/6_report.tmp.log
+set log_file [lindex [glob -nocomplain $::env(LOG_DIR)/6_report.tmp.log $::env(LOG_DIR)/6_report.log] 0]
+if {$log_file eq ""} {
+    error "eco: no log of this stage in $::env(LOG_DIR)"
+}
 for {set attempt 1} {1} {incr attempt} {
     set log_start [file size $log_file]
     if {![catch {detailed_route {*}$route_args} message]} break
