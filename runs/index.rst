@@ -23,13 +23,21 @@ without the 16 SRAMs (11,235.8 um2).
    placed-c83a408        final     placement    +115.2  0        -6.7       0         .      10,520      placement.rst
    cts-40ded8e           base      clock tree   +60.7   0        +14.6      .         .      11,103      clock_tree.rst
    grt-40ded8e           base      global rt.   +0.45   0        +14.9      0         .      11,103      clock_tree.rst
+   cts-c6c87b3           final     clock tree   +74.6   0        +14.5      .         .      .           route.rst
+   grt-c6c87b3           final     global rt.   +5.89   0        +12.9      0         .      11,698      route.rst
+   route-c6c87b3         base      sign-off     -75.7   -756     -20.9      .         0      10,939      route.rst
+   eco-trial             base      ECO route    .       .        .          .         .      .           route.rst
+   route-c460aae         final     sign-off     -40.9   -113     +3.1       .         0      11,534      route.rst
    ====================  ========  ===========  ======  =======  =========  ========  =====  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
 after the tree is built. Overflow is that of a trial global route on the
-placed database. DRC counts come from detailed routing, which these runs did
-not reach. The clock-tree and global-route areas are taken after global
-route.
+placed database, or of the global route itself. The clock-tree and
+global-route areas are taken after global route. Sign-off rows give the
+worst slack over the corners and modes of ``signoff run``, with extracted
+parasitics, the router markers that its ``routing`` check found, and its own
+cell area. The base ECO stopped in detailed routing (DRT-1231) and produced
+no database.
 
 The records are listed below.
 
@@ -40,5 +48,10 @@ The records are listed below.
 - ``own_checks.rst``: the project's own checks on deliberate faults.
 - ``clock_tree.rst``: the base clock tree with early SRAM clocks, and global
   route.
+- ``route.rst``: the final revision's clock tree and global route, detailed
+  routing, the first sign-off of both revisions and the ECO trials.
+- ``signoff.csv``: the figures of the recorded sign-off runs, written by
+  ``signoff run --record``.
 
-The placed layouts are ``pau_base_placed.png`` and ``pau_final_placed.png``.
+The placed layouts are ``pau_base_placed.png`` and ``pau_final_placed.png``, and
+the routed ones ``pau_base_routed.png`` and ``pau_final_routed.png``.
