@@ -216,6 +216,8 @@ revision, 76 on ``pclk``), ``make check-slvt`` (11.0 % and 13.5 %) and
 
 The ECO in its present form, and so a layout that passes ``slack`` and
 ``electrical``, has not been run. ``make signoff`` as a whole has not been run
-from a clean checkout. Its steps were run one by one as listed above, and
-``make views`` was tried only on a global-route database, where extraction
-found no wires and the script stopped as it should.
+from a clean checkout. Its steps were run one by one as listed above.
+``make views`` was run on the routed base revision (LEF, DEF, netlist, SPEF,
+a Liberty view for each corner in a session of its own, GDS and SDC, in
+``build/views/pau``) but not on the final revision. On a global-route
+database its extraction found no wires and the script stopped as it should.
