@@ -14,8 +14,8 @@ diff -ru a/rtl/pau.v b/rtl/pau.v
      wire         accept_enable;
      wire [18:0]  vertex_base;
 +    wire         min_mode;
-     wire [15:0]  entry_valid;
-     wire [63:0]  entry_bank;
+     wire [63:0]  entry_valid_copy;
+     wire [255:0] entry_bank_copy;
      wire [127:0] entry_row;
 @@ -196,6 +197,7 @@
                  .clk           (clk),

@@ -55,8 +55,8 @@ module pau (
 
     wire         accept_enable;
     wire [18:0]  vertex_base;
-    wire [15:0]  entry_valid;
-    wire [63:0]  entry_bank;
+    wire [63:0]  entry_valid_copy;
+    wire [255:0] entry_bank_copy;
     wire [127:0] entry_row;
     wire [15:0]  entry_half;
     wire [511:0] entry_parent;
@@ -139,46 +139,46 @@ module pau (
     // -----------------------------------------------------------------------
 
     pau_ingress u_ingress (
-        .clk           (clk),
-        .core_reset    (core_reset),
-        .port_reset    (core_port_reset),
-        .req_valid     (req_valid),
-        .req_vertex    (req_vertex),
-        .req_parent    (req_parent),
-        .req_ready     (req_ready),
-        .accept_enable (accept_enable),
-        .vertex_base   (vertex_base),
-        .entry_valid   (entry_valid),
-        .entry_bank    (entry_bank),
-        .entry_row     (entry_row),
-        .entry_half    (entry_half),
-        .entry_parent  (entry_parent),
-        .entry_older   (entry_older),
-        .entry_grant   (entry_grant),
-        .kept_count    (kept_count),
-        .window_miss   (window_miss),
-        .parent_ones   (parent_ones),
-        .idle          (ingress_idle)
+        .clk              (clk),
+        .core_reset       (core_reset),
+        .port_reset       (core_port_reset),
+        .req_valid        (req_valid),
+        .req_vertex       (req_vertex),
+        .req_parent       (req_parent),
+        .req_ready        (req_ready),
+        .accept_enable    (accept_enable),
+        .vertex_base      (vertex_base),
+        .entry_valid_copy (entry_valid_copy),
+        .entry_bank_copy  (entry_bank_copy),
+        .entry_row        (entry_row),
+        .entry_half       (entry_half),
+        .entry_parent     (entry_parent),
+        .entry_older      (entry_older),
+        .entry_grant      (entry_grant),
+        .kept_count       (kept_count),
+        .window_miss      (window_miss),
+        .parent_ones      (parent_ones),
+        .idle             (ingress_idle)
     );
 
     pau_crossbar #(
         .MERGE_DEPTH (MERGE_DEPTH)
     ) u_crossbar (
-        .clk          (clk),
-        .core_reset   (core_reset),
-        .entry_valid  (entry_valid),
-        .entry_bank   (entry_bank),
-        .entry_row    (entry_row),
-        .entry_half   (entry_half),
-        .entry_parent (entry_parent),
-        .entry_older  (entry_older),
-        .entry_grant  (entry_grant),
-        .bank_valid   (bank_valid),
-        .bank_row     (bank_row),
-        .bank_half    (bank_half),
-        .bank_parent  (bank_parent),
-        .bank_credit  (bank_credit),
-        .idle         (crossbar_idle)
+        .clk              (clk),
+        .core_reset       (core_reset),
+        .entry_valid_copy (entry_valid_copy),
+        .entry_bank_copy  (entry_bank_copy),
+        .entry_row        (entry_row),
+        .entry_half       (entry_half),
+        .entry_parent     (entry_parent),
+        .entry_older      (entry_older),
+        .entry_grant      (entry_grant),
+        .bank_valid       (bank_valid),
+        .bank_row         (bank_row),
+        .bank_half        (bank_half),
+        .bank_parent      (bank_parent),
+        .bank_credit      (bank_credit),
+        .idle             (crossbar_idle)
     );
 
     // -----------------------------------------------------------------------

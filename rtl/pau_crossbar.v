@@ -8,8 +8,8 @@ module pau_crossbar #(
     input  wire         clk,
     input  wire         core_reset,
 
-    input  wire [15:0]  entry_valid,
-    input  wire [63:0]  entry_bank,
+    input  wire [63:0]  entry_valid_copy,
+    input  wire [255:0] entry_bank_copy,
     input  wire [127:0] entry_row,
     input  wire [15:0]  entry_half,
     input  wire [511:0] entry_parent,
@@ -47,6 +47,7 @@ module pau_crossbar #(
     reg  [15:0]  credit_return;
     reg  [63:0]  credit_count;
 
+    genvar copy;
     genvar entry;
     genvar other;
     genvar bank;
@@ -56,16 +57,32 @@ module pau_crossbar #(
     // Per-entry terms from the ingress registers
     // ========================================================================
 
-    // Bank decode, same-bank compare and credit, all from registers
+    // Copy c of the entry valid and bank registers serves banks 4c to 4c+3
+    // and the grant of entries 4c to 4c+3. The pair compare of entries i and
+    // j reads copy j/4 of entry i and copy i/4 of entry j. No copy then drives
+    // more than four decodes, four compares and four grant terms.
     generate
         for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
-            assign entry_target[16*entry +: 16] = 16'd1 << entry_bank[4*entry +: 4];
-            assign entry_credit[entry]          = |(entry_target[16*entry +: 16] & bank_has_credit);
+            wire [15:0] valid;
+
+            assign valid = entry_valid_copy[16*(entry/4) +: 16];
+
+            // Bank decode, same-bank compare and credit, all from registers
+            for (copy = 0; copy < 4; copy = copy + 1) begin : g_copy
+                localparam [1:0] COPY = copy;
+
+                wire [3:0] bank_select;
+
+                assign bank_select                          = entry_bank_copy[64*copy + 4*entry +: 4];
+                assign entry_target[16*entry + 4*copy +: 4] = (bank_select[3:2] == COPY) ? 4'd1 << bank_select[1:0] : 4'd0;
+            end
+
+            assign entry_credit[entry] = |(entry_target[16*entry +: 16] & bank_has_credit);
 
             for (other = 0; other < 16; other = other + 1) begin : g_other
                 if (other > entry) begin : g_upper
                     localparam integer PAIR = 15*entry - (entry*(entry-1))/2 + other - entry - 1;
-                    assign pair_same_bank[PAIR]         = (entry_bank[4*entry +: 4] == entry_bank[4*other +: 4]);
+                    assign pair_same_bank[PAIR]         = (entry_bank_copy[64*(other/4) + 4*entry +: 4] == entry_bank_copy[64*(entry/4) + 4*other +: 4]);
                     assign entry_rival[16*entry + other] = pair_same_bank[PAIR] & entry_older[16*entry + other];
                 end else if (other < entry) begin : g_lower
                     localparam integer PAIR = 15*other - (other*(other-1))/2 + entry - other - 1;
@@ -76,8 +93,8 @@ module pau_crossbar #(
             end
 
             // Oldest valid entry of its bank
-            assign entry_blocked[entry] = |(entry_valid & entry_rival[16*entry +: 16]);
-            assign entry_grant[entry]   = entry_valid[entry] & entry_credit[entry] & ~entry_blocked[entry];
+            assign entry_blocked[entry] = |(valid & entry_rival[16*entry +: 16]);
+            assign entry_grant[entry]   = valid[entry] & entry_credit[entry] & ~entry_blocked[entry];
         end
     endgenerate
 
@@ -103,7 +120,7 @@ module pau_crossbar #(
         for (bank = 0; bank < 16; bank = bank + 1) begin : g_bank
             for (entry = 0; entry < 16; entry = entry + 1) begin : g_grant
                 assign bank_grant[16*bank + entry]     = entry_grant[entry] & entry_target[16*entry + bank];
-                assign bank_candidate[16*bank + entry] = entry_valid[entry] & entry_target[16*entry + bank];
+                assign bank_candidate[16*bank + entry] = entry_valid_copy[16*(bank/4) + entry] & entry_target[16*entry + bank];
             end
 
             // A bank with a credit and any valid entry grants one of them, so

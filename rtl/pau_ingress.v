@@ -15,8 +15,8 @@ module pau_ingress (
     input  wire         accept_enable,
     input  wire [18:0]  vertex_base,
 
-    output wire [15:0]  entry_valid,
-    output wire [63:0]  entry_bank,
+    output wire [63:0]  entry_valid_copy,
+    output wire [255:0] entry_bank_copy,
     output wire [127:0] entry_row,
     output wire [15:0]  entry_half,
     output wire [511:0] entry_parent,
@@ -46,12 +46,14 @@ module pau_ingress (
     wire [15:0]  kept_next;
     wire [15:0]  leave;
     wire [15:0]  slot_valid_next;
+    wire [15:0]  entry_valid_next;
     wire [7:0]   lane_full_next;
     wire [119:0] pair_older_next;
     reg  [3:0]   kept_sum;
 
     genvar lane;
     genvar entry;
+    genvar copy;
     genvar row;
     genvar column;
     integer count_lane;
@@ -91,29 +93,53 @@ module pau_ingress (
 
     generate
         for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
-            reg [12:0] index;
+            reg [12:4] index;
             reg [31:0] parent;
 
             always @(posedge clk) begin
                 if (write[entry]) begin
-                    index  <= req_vertex[32*(entry/2) +: 13];
+                    index  <= req_vertex[32*(entry/2)+4 +: 9];
                     parent <= req_parent[32*(entry/2) +: 32];
                 end
             end
 
-            assign entry_valid[entry]          = slot_valid[entry] & kept[entry];
-            assign entry_bank[4*entry +: 4]    = index[3:0];
-            assign entry_half[entry]           = index[4];
-            assign entry_row[8*entry +: 8]     = index[12:5];
+            assign entry_half[entry]            = index[4];
+            assign entry_row[8*entry +: 8]      = index[12:5];
             assign entry_parent[32*entry +: 32] = parent;
+
+            // The valid bit (slot valid and kept) and the bank select are held
+            // in four equal copies, so that no register drives the whole
+            // crossbar. The keep stops synthesis from merging them again.
+            for (copy = 0; copy < 4; copy = copy + 1) begin : g_copy
+                reg       valid;
+                reg [3:0] bank;
+
+                (* keep *)
+                always @(posedge clk) begin
+                    if (core_reset)
+                        valid <= 1'b0;
+                    else
+                        valid <= entry_valid_next[entry];
+                end
+
+                (* keep *)
+                always @(posedge clk) begin
+                    if (write[entry])
+                        bank <= req_vertex[32*(entry/2) +: 4];
+                end
+
+                assign entry_valid_copy[16*copy + entry]       = valid;
+                assign entry_bank_copy[64*copy + 4*entry +: 4] = bank;
+            end
         end
     endgenerate
 
     // The checks are made in the capture cycle, which keeps them off the
     // grant path. A dropped request is still captured and leaves in the next
     // cycle, so it takes its slot for exactly one cycle, as a granted one does.
-    assign leave           = entry_grant | (slot_valid & ~kept);
-    assign slot_valid_next = write | (slot_valid & ~leave);
+    assign leave            = entry_grant | (slot_valid & ~kept);
+    assign slot_valid_next  = write | (slot_valid & ~leave);
+    assign entry_valid_next = slot_valid_next & kept_next;
 
     always @(posedge clk) begin
         if (core_reset)
