@@ -39,14 +39,26 @@ export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
 
+# Clock gates are inferred ahead of flip-flop mapping (synth.tcl). A group of
+# fewer flip-flops keeps its enable multiplexers, which are smaller than a
+# gate and its tree branch.
+export SYNTH_SCRIPT            = $(FLOW_DIR)/synth.tcl
+export PAU_GATE_MIN_FLOPS      = 2
+
+# The reset synchronizers stay whole, so that the test-mode gate at their
+# outputs drives the reset net and the flow buffers that net. Flattened, the
+# gate was merged into every unit's reset logic and the inverted test_mode
+# fanned out from one inverter.
+export SYNTH_KEEP_MODULES      = pau_reset_sync
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 
 # Outline from the trial netlist: 51.5 % of the core holds the scan-inserted
 # base cells and the 16 SRAMs. Never change it once frozen.
-export DIE_AREA            = 0 0 269.082 158.760
-export CORE_AREA           = 2.160 2.160 266.922 156.600
+export DIE_AREA            = 0 0 268.974 148.230
+export CORE_AREA           = 2.160 2.160 266.814 146.070
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl

@@ -7,6 +7,7 @@ namespace eval pau::scan {
     variable chains_on_clk   15
     variable chain_on_pclk   15
     variable column_width    5.0
+    variable port_buffer     BUFx2_ASAP7_75t_L
 
     # -----------------------------------------------------------------------
     # Netlist helpers
@@ -125,7 +126,44 @@ namespace eval pau::scan {
             error "pau::scan: [llength $refused] registers have no scan twin: [lrange $refused 0 9]"
         }
         utl::info FLW 901 "pau: $swapped flip-flops swapped to scan flip-flops"
+        join_gate_test_enables $scan_en
         return $swapped
+    }
+
+    # Synthesis ties the test enable of every inferred clock gate low. Shift
+    # must clock every chain whatever the functional enables are, so each of
+    # those pins goes to scan_en, and ties left without loads are removed.
+    proc join_gate_test_enables {scan_en} {
+        set joined 0
+        set ties {}
+        foreach inst [[block] getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} continue
+            set se [$inst findITerm SE]
+            set net [$se getNet]
+            if {$net eq $scan_en} continue
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                        if {![string match TIELO* [[$driver getMaster] getName]]} {
+                            error "pau::scan: test enable of [$inst getName] is driven by [$driver getName]"
+                        }
+                        dict set ties [$driver getName] $net
+                    }
+                }
+                $se disconnect
+            }
+            $se connect $scan_en
+            incr joined
+        }
+        dict for {name net} $ties {
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy [[block] findInst $name]
+                odb::dbNet_destroy $net
+            }
+        }
+        utl::info FLW 903 "pau: $joined clock-gate test enables joined to scan_en"
+        return $joined
     }
 
     # -----------------------------------------------------------------------
@@ -247,9 +285,25 @@ namespace eval pau::scan {
         return $result
     }
 
+    # A buffer at the port, so that no scan port meets a flip-flop directly
+    proc port_buffer {name input_net output_net} {
+        variable port_buffer
+        set master [[ord::get_db] findMaster $port_buffer]
+        set bterm [[block] findBTerm $name]
+        set box [$bterm getBBox]
+        set buffer [odb::dbInst_create [block] $master "${name}_buffer"]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $output_net
+        return $buffer
+    }
+
     proc connect_chain {index units} {
         set flops [concat {*}$units]
-        set previous [port_net scan_in\[$index\]]
+        set port_name scan_in\[$index\]
+        set previous [odb::dbNet_create [block] "scan_in_buffered_$index"]
+        port_buffer $port_name [port_net $port_name] $previous
         foreach inst $flops {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -277,7 +331,9 @@ namespace eval pau::scan {
             }
             odb::dbNet_destroy $old
         }
-        $bterm connect $previous
+        set port_net [odb::dbNet_create [block] "scan_out_$index"]
+        $bterm connect $port_net
+        port_buffer scan_out\[$index\] $previous $port_net
         return [llength $flops]
     }
 

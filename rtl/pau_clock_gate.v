@@ -9,8 +9,10 @@ module pau_clock_gate (
     output wire gated_clk
 );
 
-    // The clock tree buffers after the gate, so the x2 cell drives only the tree root.
-    ICGx2_ASAP7_75t_R u_icg (
+    // The gate drives the roots of its bank's register tree, of the nested
+    // gates' tree and the SRAM's clock buffer, spread over the bank. An x2
+    // cell gave 125 ps and 300 ps of slew there at the slow corner.
+    ICGx4_ASAP7_75t_R u_icg (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),

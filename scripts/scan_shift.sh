@@ -63,7 +63,7 @@ for vt in LVT RVT SLVT; do
                 "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
                 "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
 done
-models=(model/ICGx2_ASAP7_75t_R.v model/fakeram_256x64.v)
+models=(model/ICGx1_ASAP7_75t_R.v model/ICGx4_ASAP7_75t_R.v model/fakeram_256x64.v)
 bench=tb/scan_shift_tb.sv
 for file in "${libraries[@]}" "${models[@]}" "$bench" scripts/scan_netlist.tcl scripts/scan_chains.py; do
     [[ -f $file ]] || fail "file $file is missing"
