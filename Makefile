@@ -16,8 +16,12 @@
 #   make check-reset        four-state reset simulation of both revisions
 #   make check-pins         pin positions of base against final (BASE_ODB=, FINAL_ODB=)
 #   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
+#   make check-gating       flip-flops behind clock gates and ungated enables (ODB=...)
+#   make check-skew         clock arrival and skew by group, mode and corner (ODB=..., SPEF=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
+#   make check-views        read-back checks of the hand-off views, REV=base|final
+#   make congestion         global-route congestion table and map (ODB=..., OUT=...)
 #   make signoff            both revisions to GDS, both sign-off runs and every own check
 #   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
@@ -37,7 +41,7 @@ NUM_CORES   ?= 8
 # on the command line, where it overrides the platform's own assignment.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-WORK        := build/$(REV)
+WORK        ?= build/$(REV)
 RESULTS     := $(WORK)/results/asap7/pau/$(REV)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -53,7 +57,8 @@ $(error REV must be base or final)
 endif
 
 .PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
-        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan check-reset check-pins count-hold layout-image test model
+        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan check-reset check-pins count-hold \
+        check-gating check-skew layout-image test model
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -149,7 +154,7 @@ pin-table:
 	    $(call RUN,scripts/pin_table.tcl,pin_table)
 
 outline:
-	ODB_FILE=$(CURDIR)/build/base/results/asap7/pau/base/2_1_floorplan.odb $(call RUN,scripts/outline.tcl,outline)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/2_1_floorplan.odb $(call RUN,scripts/outline.tcl,outline)
 
 check-slvt:
 	ODB_FILE=$(ODB) $(call RUN,scripts/slvt_share.tcl,slvt_share)
@@ -171,6 +176,24 @@ check-pins:
 
 count-hold:
 	ODB_FILE=$(ODB) $(call RUN,scripts/sram_hold_buffers.tcl,sram_hold_buffers)
+
+check-gating:
+	ODB_FILE=$(ODB) $(call RUN,scripts/clock_gating.tcl,clock_gating)
+
+# One corner a session, so each mode and corner is a run of its own. Every
+# run is made before the target fails.
+SKEW_LIMIT_PS ?= 50
+SPEF          ?=
+
+check-skew:
+	@failed=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) PAU_MODE=$$mode PAU_CORNER=$$corner \
+	            $(call RUN,scripts/clock_skew.tcl,clock_skew_$${mode}_$${corner}) || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
 
 # ---------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -211,6 +234,36 @@ signoff:
 	    if ! eval "$$step"; then echo "signoff: FAILED $$step"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Hand-off view checks and congestion
+# ---------------------------------------------------------------------------
+
+.PHONY: check-views congestion
+
+CHECK_DIR := $(CURDIR)/build/handoff/$(REV)
+CHECK_RUN  = $(ORFS) WORK_HOME=$(CHECK_DIR) NUM_CORES=2 run \
+    RUN_SCRIPT=$(abspath scripts/check_views.tcl) RUN_LOG_NAME_STEM=check_views_$(1)
+
+# The liberty check of a corner reads the port times that the netlist check
+# of that corner writes. Every step runs before the target fails.
+CHECK_VIEWS_STEPS := layout sdc netlist:slow liberty:slow netlist:fast liberty:fast
+
+check-views:
+	@failed=0; \
+	for step in $(CHECK_VIEWS_STEPS); do \
+	    CHECK=$${step%%:*} VIEW_CORNER=$${step#*:} VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(CHECK_DIR) \
+	        $(call CHECK_RUN,$${step/:/_}) || { echo "check-views: FAILED $$step"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Global route is made again on the database, on its own work folder.
+congestion:
+	@test "$(origin ODB)" != file -a -n "$(OUT)" || { echo "congestion: give ODB= and OUT=" >&2; exit 1; }
+	ODB_FILE=$(abspath $(ODB)) CONGESTION_OUT=$(abspath $(OUT)) \
+	    $(ORFS) WORK_HOME=$(CURDIR)/build/handoff/congestion NUM_CORES=4 run \
+	    RUN_SCRIPT=$(abspath scripts/congestion.tcl) RUN_LOG_NAME_STEM=congestion
+	python3 scripts/congestion_map.py $(abspath $(OUT))
 
 # ---------------------------------------------------------------------------
 # Layout picture

@@ -84,3 +84,195 @@ The tool's own lines for two of them:
        base:  INPUT SIGNAL (M4 0.000 95.328 0.200 95.352)
        final: INPUT SIGNAL (M4 0.000 95.424 0.200 95.448)
    compare_pins: FAIL 1 differences between base and final
+
+3. Clock gating check
+=====================
+
+``make check-gating`` traces the clock pin of every flip-flop back through
+buffers and inverters to a clock gate or to ``clk`` or ``pclk``. A flip-flop
+without a gate whose D input is reached from its own output within four cell
+levels holds its value through a load-enable multiplexer, and it must match
+an entry of the reasons table in ``scripts/clock_gating.tcl``. The table is
+empty. The bad input was the base revision as routed, which has only the 16
+bank gates of the RTL.
+
+.. code-block:: text
+
+   make check-gating ODB=$PWD/build/base/results/asap7/pau/base/6_final.odb
+
+The check fails, as expected of a netlist without inferred gates. Its
+figures are given in the following table.
+
+.. table:: Clock gating of the routed base revision
+
+   ======================================  ========
+   Flip-flops                                Count
+   ======================================  ========
+   Total                                     12,195
+   Behind a gate (16 gates, 523 each)         8,368
+   Loading every cycle                          865
+   Ungated enable with a reason                   0
+   Ungated enable without a reason            2,962
+   ======================================  ========
+
+.. code-block:: text
+
+   clock_gating: FAIL  1418 ungated enable without reason in u_compact ({u_compact.drain_pointer[0]$_SDFFE_PP0P_} ...)
+   clock_gating: FAIL   352 ungated enable without reason in u_egress ({u_egress.g_lane[0].head_index[10]$_DFFE_PP_} ...)
+   clock_gating: FAIL   880 ungated enable without reason in u_ingress ({u_ingress/g_entry[0].index[0]$_DFFE_PP_} ...)
+   Error: clock_gating.tcl, 286 clock_gating: 2962 ungated enable flip-flops match no listed reason
+
+The clock-tree database of the same revision with its 16 gates deleted
+fails with ``no clock gates``. A scratch copy of the script with a pattern
+for each unit passes on the routed database and lists 2,962 flip-flops
+with their reasons.
+
+The feedback test was compared with the names that synthesis gives the
+flip-flops, which mark a load enable. At four levels it finds the feedback
+of 10,022 of the 10,023 flip-flops so named, and at three levels it misses
+the ``head_valid`` flip-flop of every bank. It also finds feedback at 505
+flip-flops without an enable in their name (counters and state registers),
+so these need a reason as well when they stay ungated.
+
+4. Clock skew check
+===================
+
+``make check-skew`` times both clocks as propagated, in each mode at each
+corner with one corner a session, and reports the late rise arrival at the
+clock pins of the flip-flops, gates and SRAMs by unit. It fails when the
+spread of ``clk`` over the flip-flops exceeds ``SKEW_LIMIT_PS`` (50 ps by
+default) at the slow corner in func mode. The bad input was the clock-tree
+database of the base revision with the 39 leaf buffers that clock
+``u_egress`` removed and their loads joined to the net above, judged
+against 70 ps, which the unchanged database meets.
+
+.. code-block:: text
+
+   make check-skew SKEW_LIMIT_PS=70 ODB=$PWD/build/own_scripts/4_cts_egress_leaves_removed.odb
+
+The results of the three runs are listed in the following table, with
+parasitics estimated from placement on the clock-tree databases and read
+from the extracted SPEF on the routed one.
+
+.. table:: Register spread of clk, func mode, slow corner
+
+   ========================================  ======  =========  ======
+   Database                                  Limit   Spread     Result
+   ========================================  ======  =========  ======
+   ``4_cts.odb``                             70 ps   52.1 ps    pass
+   ``4_cts.odb``, 39 leaf buffers removed    70 ps   96.2 ps    fail
+   ``6_final.odb`` with ``6_final.spef``     50 ps   64.5 ps    fail
+   ========================================  ======  =========  ======
+
+.. code-block:: text
+
+   clock_skew: clk   insertion      registers  12119    344.6    404.3    440.8    96.2
+   clock_skew:   resets ungated         -> u_egress ungated         -78.6 ps (u_core_reset.core_reset_q$_DFF_P_ -> u_egress.idle$_SDFF_PP1_)
+   Error: clock_skew.tcl, 256 clock_skew: clk register spread 96.2 ps is above 70 ps
+
+The routed base revision misses the default limit by 14.5 ps. Its gated
+banks arrive at 353.5 to 385.1 ps on average and the ungated units at
+342.4 (``u_egress``) to 375.8 ps (``u_regs``), and ``u_crossbar`` alone
+spreads over 60.0 ps.
+
+In shift mode OpenSTA stops the clock at every gate, because the case on
+``scan_en`` holds the gates' test enables at 1, and 8,384 clock pins
+(8,368 flip-flops and 16 SRAMs) get no arrival. The script counts them and
+removes that case before it measures, since arrivals do not depend on it.
+The same clock-tree database with the clock pin of ``u_sweeper.busy``
+disconnected fails in func mode at the slow corner (the only session run):
+
+.. code-block:: text
+
+   clock_skew: FAIL no single clock at u_sweeper.busy$_SDFF_PP0_/CLK (0 clocks)
+   Error: clock_skew.tcl, 161 clock_skew: 1 clock pins without exactly one propagated clock
+
+5. Hand-off view checks
+=======================
+
+``make check-views`` reads the views of one revision back in six sessions:
+the LEF abstract against the DEF (pin names, direction, use, layer and
+rectangles, and SIZE against DIEAREA), the shift SDC on the netlist, and
+for each corner the netlist with the SPEF and the func SDC, then that
+corner's Liberty view as one instance in a small top. Both timing sessions
+read the func SDC without its ``set_driving_cell``, as the views are
+written, and every object query of the SDC must find something. The SPEF
+check fails on any driver that the SPEF leaves unannotated unless it drives
+no net or a net without a load. The Liberty check compares the port list,
+then per port the required time at each input (setup and hold) and the
+latest arrival at each output with the block's own figures. The largest
+difference per port group may be 5 ps.
+
+The faults and the results are listed in the following table. The bad
+views were made in ``build/handoff/views_bad``.
+
+.. table:: Hand-off view checks on bad inputs
+
+   ==================  ===============================================  ==========================================
+   Check               Bad input                                        Result
+   ==================  ===============================================  ==========================================
+   layout              LEF with ``req_valid[3]`` moved by 48 nm and     fails with 2 findings
+                       SIZE 158.976 um high
+   sdc                 shift SDC with ``scan_en`` renamed               fails, differs from the constraints and
+                       in one query                                     ``get_ports scan_enable`` matches nothing
+   netlist (SPEF)      SPEF without its 100th ``*D_NET``                fails, one net with 4 loads is
+                                                                        unannotated
+   liberty             slow view without the pin ``pready``             fails on the port list
+   liberty             views of ``build/views/pau``, written with the   fails, clock to output up to 57.4 ps
+                       port driver in the SDC                           late (slow)
+   ``congestion``      floorplan database, a missing database, an       fails in each case
+                       empty segment file
+   ==================  ===============================================  ==========================================
+
+.. code-block:: text
+
+   check_views: FAIL LEF SIZE 269.082 x 158.976 is not the DEF DIEAREA 269.082 x 158.760
+   check_views: FAIL pin req_valid[3] shapes differ
+       LEF: {M4 0 95376 200 95400}
+       DEF: {M4 0 95328 200 95352}
+   check_views: FAIL SDC pau_shift.sdc: get_ports scan_enable matches nothing
+   check_views: FAIL SPEF: net _000099_ of u_compact.g_queue\[8\].entry_valid\[1\]$_SDFF_PP0_/QN has 4 loads and no parasitics
+   check_views: FAIL port pready of the netlist is not in pau_slow.lib
+   [ERROR GRT-0010] Instance u_sweeper.drain_done_q\[15\]$_DFF_P_ is not placed.
+
+The views in ``build/views/pau`` were written from the func SDC with
+``set_drive 0``, which does not undo ``set_driving_cell`` in OpenSTA. The
+BUFx2 on ``clk`` (16.8 fF) therefore sat in every clock-to-output arc, 65 ps
+at the slow corner (``out_vertex[98]`` 450.4 ps at 1.44 fF, 385.2 ps once
+written without it). The views script now reads a copy of the SDC without
+that line. The Liberty differences of the routed base revision, the model
+minus the block at its own timing, are given in the following table for
+the old views and for the views written again in ``build/handoff/views_pau``.
+
+.. table:: Largest Liberty difference per group, ps
+
+   ==============  ===========  ===========  ===========  ===========
+   Group, kind     Old, slow    Old, fast    New, slow    New, fast
+   ==============  ===========  ===========  ===========  ===========
+   ingress setup   88.6         37.9         35.4         21.7
+   ingress hold    41.4         -19.4        -24.4        -15.2
+   ingress late    55.4         13.1         -13.9        -9.8
+   egress setup    64.6         27.9         26.6         16.8
+   egress hold     25.6         -4.6         -18.1        -12.0
+   egress late     57.4         14.4         -22.9        -14.8
+   apb setup       33.5         16.4         20.2         10.6
+   apb late        25.1         10.1         2.8          -1.0
+   scan setup      76.4         30.1         21.0         12.9
+   rst_n setup     334.7        214.7        279.4        197.5
+   ==============  ===========  ===========  ===========  ===========
+
+The new views still fail. With the derates taken off the block (a scratch
+copy of the script, slow corner), every setup and hold difference fell to
+0.0 ps, so ``write_timing_model`` leaves the SDC's 5% OCV out of its arcs,
+and a top that reads the views is optimistic by up to 35 ps of setup and
+24 ps of hold at the slow corner. Its clock-to-output arcs lie between the
+derated and the underated block (+21.6 ps underated). The model has one
+clock-to-output table, so the early arrival (up to 130 ps off) is listed
+but not judged. The resets lose their ``set_max_delay
+-ignore_clock_latency`` in the model, which counts the clock latency into
+their setup arcs (279 ps on ``rst_n``), so they are listed but not judged.
+These stand open. The SPEF check found 653 unannotated drivers in both
+corners, 643 without a net (the clock tree's dummy loads among them) and
+10 unused input ports without a load. ASAP7's extraction rules have one corner, so one
+SPEF serves both. The DEF was not checked against the netlist, and the GDS
+not at all.

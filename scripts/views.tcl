@@ -58,13 +58,20 @@ if {![file exists $stem.spef]} {
 }
 read_spef $stem.spef
 
-set ::clock_tree_built 1
-read_sdc $::env(PAU_SDC)
-set_propagated_clock [all_clocks]
+# The model must not carry the SDC's port driver into its arcs, or a top that
+# drives the pins again counts it twice. set_drive 0 does not undo
+# set_driving_cell in OpenSTA, so the SDC is read from a copy without it.
+set source [open $::env(PAU_SDC)]
+regsub -all -line {^\s*set_driving_cell\M.*$} [read $source] "" constraints
+close $source
+set channel [file tempfile model_sdc pau_model.sdc]
+puts $channel $constraints
+close $channel
 
-# The model must not carry the SDC's port driver into every arc, or the top
-# reads hold from it too optimistically.
-set_drive 0 [all_inputs]
+set ::clock_tree_built 1
+read_sdc $model_sdc
+file delete $model_sdc
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pau_$::env(VIEW) $stem\_$::env(VIEW).lib
