@@ -10,6 +10,7 @@
 #   make check-floorplan    placed design and settings against the floorplan and scan plan
 #   make check-utilization  starting utilization of the scan-inserted netlist
 #   make outline            core and die size from the base trial netlist
+#   make unit-sizes         cells, area, flip-flops and clock gates by unit, REV=base|final
 #   make pin-table          pin position table of the design plan, from the base layout
 #   make check-slvt         SLVT share of the placed cells
 #   make check-scan         scan shift through every chain of a database (ODB=...)
@@ -57,7 +58,7 @@ $(error REV must be base or final)
 endif
 
 .PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
-        views signoff check-flow early check-floorplan check-utilization outline pin-table check-slvt check-scan check-reset check-pins count-hold \
+        views signoff check-flow early check-floorplan check-utilization outline unit-sizes pin-table check-slvt check-scan check-reset check-pins count-hold \
         check-gating check-skew layout-image test model
 
 # ---------------------------------------------------------------------------
@@ -150,11 +151,41 @@ check-utilization:
 
 # The pin table of the design plan, from the base layout
 pin-table:
-	ODB_FILE=$(CURDIR)/build/base/results/asap7/pau/base/3_place.odb TABLE_FILE=$(CURDIR)/doc/pin_positions.rst \
+	ODB_FILE=$(CURDIR)/$(RESULTS)/3_place.odb TABLE_FILE=$(CURDIR)/doc/pin_positions.rst \
 	    $(call RUN,scripts/pin_table.tcl,pin_table)
 
 outline:
 	ODB_FILE=$(CURDIR)/$(RESULTS)/2_1_floorplan.odb $(call RUN,scripts/outline.tcl,outline)
+
+# The flow's own synthesis with every module kept (SYNTH_MINIMUM_KEEP_SIZE=0),
+# in a work folder of its own. The flow's netlist is flat, so its logic cells
+# cannot be traced to a unit. The final revision is patched here, apart from
+# the flow's copy.
+UNIT_WORK    := build/unit_sizes/$(REV)
+UNIT_RESULTS := $(CURDIR)/$(UNIT_WORK)/results/asap7/pau/$(REV)
+UNIT_RTL     := $(if $(filter final,$(REV)),$(CURDIR)/$(UNIT_WORK)/rtl,$(CURDIR)/rtl)
+
+UNIT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(REV).mk \
+    WORK_HOME=$(CURDIR)/$(UNIT_WORK) \
+    NUM_CORES=3 \
+    'DONT_USE_CELLS=$(DONT_USE)' \
+    SYNTH_MINIMUM_KEEP_SIZE=0 \
+    'VERILOG_FILES=$(addprefix $(UNIT_RTL)/,$(notdir $(sort $(wildcard rtl/*.v))))'
+
+unit-sizes:
+	rm -rf $(UNIT_WORK)
+	mkdir -p $(UNIT_WORK)
+ifeq ($(REV),final)
+	mkdir -p $(UNIT_RTL)
+	cp rtl/*.v $(UNIT_RTL)/
+	patch --batch --forward -p2 -d $(UNIT_RTL) < $(FINAL_PATCH)
+endif
+	$(UNIT_FLOW) $(UNIT_RESULTS)/1_2_yosys.v
+	$(UNIT_FLOW) run-yosys 'RUN_YOSYS_ARGS=-c $(CURDIR)/scripts/unit_sizes.tcl' \
+	    UNIT_NETLIST=$(UNIT_RESULTS)/1_2_yosys.v UNIT_STAT=$(CURDIR)/$(UNIT_WORK)/unit_sizes.txt \
+	    > $(UNIT_WORK)/unit_sizes.log 2>&1 || { tail -n 20 $(UNIT_WORK)/unit_sizes.log >&2; exit 1; }
+	cat $(UNIT_WORK)/unit_sizes.txt
 
 check-slvt:
 	ODB_FILE=$(ODB) $(call RUN,scripts/slvt_share.tcl,slvt_share)

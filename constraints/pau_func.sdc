@@ -44,6 +44,12 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival pclk]
 
+# Mean arrival of clk, for the bound on rst_n. With several corners loaded,
+# as in the flow, the slow corner's is taken.
+if {[catch {mean_clock_arrival clk} core_latency]} {
+    set core_latency [mean_clock_arrival clk slow]
+}
+
 # Ingress, west edge
 set ingress_inputs [get_ports {req_valid[*] req_vertex[*] req_parent[*]}]
 set_input_delay  {*}$core_clock -max 445 $ingress_inputs
@@ -90,8 +96,11 @@ set_output_delay {*}$apb_clock  -min 0     [get_ports {scan_out[15]}]
 # ---------------------------------------------------------------------------
 
 # rst_n is asserted and released at any time and passes a two-stage
-# synchronizer, so only its route to the first stage is bounded.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer, so only its route to the first stage is bounded. Its input
+# delay counts from the mean clock arrival, which OpenSTA keeps in the launch
+# time even with -ignore_clock_latency, so the bound is a period after that
+# arrival.
+set_max_delay [expr {1111 + $core_latency}] -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists for an asynchronous reset.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -153,3 +153,113 @@ The bench run that covers each is named where there is one.
 Static IR drop was not judged, because the plan gave no strap widths at the
 time. The plan now gives them, and the drop is to be measured by the
 power-grid run.
+
+3. Review of clock gating, tree, crossbar and outline
+=====================================================
+
+The clock gating throughout, the balanced clock tree, the replicated crossbar
+registers and the outline derived again from the gated netlist changed
+sections 6, 7, 9, 11.1 and 11.3 of the plan. One reviewer who had no part in
+them got only the requirements and those sections, and worked concrete cases
+through them. The findings are listed in the following table.
+
+.. list-table:: Findings on the changed sections
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A register of the bank loop that loads only when the winner test passes
+       is gated with the winner as its enable. The enable is then checked at
+       the inner gate's clock pin, about 100 ps before the registers, so the
+       final revision's loop, which has little slack, loses about 105 ps.
+     - high
+     - No change. After the clock tree every gate's enable met its check in
+       the trial runs of the frozen outline, the worst at +24.4 ps (base, a
+       compaction queue's gate) and +18.3 ps (final, bank 0's gate, from the
+       core reset). Should a loop register's enable miss at its gate, that
+       register keeps its multiplexer and is listed by ``make check-gating``
+       with its slack.
+     - ``signoff run`` slack item (gating checks at every corner)
+   * - C2
+     - The bank gate opens only while the bank is busy. At power-up busy is
+       unknown, so the gated clock is unknown and no register in the bank is
+       reset.
+     - high
+     - No change. The bank gate's enable already holds ``core_reset``, and the
+       clear and drain starts, so the bank is clocked through every reset. The
+       plan's section 7 now says so.
+     - ``make check-reset`` (four-state reset of both revisions), bench
+       ``resets``
+   * - C3
+     - The tree is built to the 60 ps clock-pin slew at the typical corner,
+       while the requirements ask for the slow corner.
+     - medium
+     - No change. The requirements ask for the slow corner where the SDC
+       limits clock-path slew, which it does not. The sign-off limit is 60 ps
+       at the typical corner, checked by its clocks item.
+     - ``signoff run`` clocks item
+   * - C4
+     - The SRAM tap sits beside the bank gate, about 200 ps ahead of the
+       registers, so its 35 ps lead is made by about eight delay cells tuned at
+       the slow corner. At the fast corner the lead may fall to between -7 and
+       +17 ps after OCV.
+     - medium
+     - No change. Measured on the trial clock tree of the base revision, the
+       SRAMs lead the register mean by 13 to 43 ps at the slow corner and by 11
+       to 31 ps at the fast corner, and 122 hold buffers stand at the 1,184
+       SRAM inputs.
+     - ``make check-skew`` (SRAM rows at both corners), hold at the SRAM
+       inputs at the fast corner (``make count-hold``)
+   * - C5
+     - The branches are balanced at the slow corner only. Delay cells and wires
+       scale differently to the fast corner, which may add about 17 ps of skew
+       there, against a hold uncertainty of 8 ps.
+     - low
+     - The fast corner's spread is measured by ``make check-skew`` and the hold
+       repair at the fast corner covers what is left.
+     - ``make check-skew`` at the fast corner, sign-off hold
+   * - C6
+     - Section 11.1 mixed the first estimate at ``MERGE_DEPTH`` 4 and a stale
+       core area with the outline derived at depth 2. At depth 4 the base would
+       start at 52.8%.
+     - medium
+     - Section 11.1 now names the first estimate as such and gives the planned
+       size at depth 2, where the sustained workload gives 5.71 updates a
+       cycle.
+     - bench ``workload``, ``make check-utilization``
+   * - C7
+     - The copies of the crossbar registers add 240 flip-flops, not 256.
+     - low
+     - No change. Before the copies the entry valid was formed from the slot
+       and kept flags and the bank bits were part of the index register. The
+       copies replace the 64 index bank bits with 256 copies and add 64 valid
+       copies, so 256 is the measured difference (12,176 to 12,432 flip-flops
+       in a generic synthesis). The frozen netlist contains them.
+     - ``make unit-sizes``
+   * - C8
+     - Section 7 had ``clk`` entering at the east end of the south mouth, while
+       the pin order puts it second from the west.
+     - low
+     - Section 7 corrected.
+     - ``make check-floorplan`` (pin sides), ``make check-pins``
+   * - C9
+     - A lane is not one eighth of the west edge, and the width is not the
+       floor of the plan width in sites.
+     - low
+     - Sections 6.4 and 11.1 now give the 68 slots of a lane and the rounding
+       of the width to the nearest site, and say that taps are not counted.
+     - ``make check-utilization``
+
+The reviewer found the following to hold. Ingress enables keep about 470 ps at
+their gates and egress enables about 230 ps. Every chain shifts with
+``scan_en`` on every gate, nested gates included, and the SRAMs stay out of
+the chains. The band needs about 750 of its 1,450 tracks at every cut, and a
+channel's cells fill about 22% of it with every hold buffer. Core, die, rows,
+sites and both starting utilizations recompute. The final revision has
+1,164 um2 (3.1%) of room up to 56%. The copy-to-bank mapping of the crossbar
+is correct, with 7 or 8 loads a copy, and its budget still adds up to 790 ps.

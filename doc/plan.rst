@@ -462,12 +462,12 @@ north to south as their pins.
 6.2 Geometry
 ------------
 
-The outline is frozen with a core of 264.762 by 154.440 um inside a die of
-269.082 by 158.760 um (42,720 um2), with a margin of 2.16 um on every side. The
-height is two macro rows of 42 um and a band of 70.44 um, with the north row
+The outline is frozen with a core of 264.654 by 143.910 um inside a die of
+268.974 by 148.230 um (39,870 um2), with a margin of 2.16 um on every side. The
+height is two macro rows of 42 um and a band of 59.91 um, with the north row
 snapped to the M4 grid just below the core edge. The width is a west strip of
 19.98 um, four groups of 57.44 um (two macros and a 24 um channel) and an east
-strip of 15.022 um. The x positions, measured from the west core edge, are
+strip of 14.914 um. The x positions, measured from the west core edge, are
 listed in the following table. Both macro rows use the same x
 positions.
 
@@ -481,7 +481,7 @@ positions.
    Group 1     77.42 to 94.14     94.14 to 118.14    118.14 to 134.86
    Group 2     134.86 to 151.58   151.58 to 175.58   175.58 to 192.30
    Group 3     192.30 to 209.02   209.02 to 233.02   233.02 to 249.74
-   East strip  249.74 to 264.76
+   East strip  249.74 to 264.65
    ==========  =================  =================  =================
 
 Each macro has a placement keep-out of 2 um along its pin edge and 1.08 um
@@ -498,8 +498,11 @@ between groups ``g`` and ``g+1`` the band carries the crossbar buses of the
 ``4(3-g)`` banks east of the cut and the winner buses of the ``4(g+1)`` banks
 west of it. That is always 16 buses, or 688 signals, at every such cut. The
 bank status and command lines to the sweeper, the reset and the scan
-connections add about 60. The band's 47 um give about 980 M4 tracks and 730 M6
-tracks, about 1,700 in all, so the buses use about 45% of them. M6 can also
+connections add about 60. In the first outline the band was 70.44 um high
+and gave about 980 M4 tracks and 730 M6 tracks clear of the power straps. The
+band of the frozen outline is 59.91 um, which at the same share gives about
+830 and 620, about 1,450 in all, so the buses use about 52% of them. The trial
+global route of the frozen outline (section 11.1) gives the measured usage. M6 can also
 cross the macros, whose obstructions end at M4. A channel carries about 180
 signals into and out of its two banks, against about 1,500 vertical tracks on
 M3, M5 and M7 in its 24 um width.
@@ -530,8 +533,9 @@ are given in the following table.
                        channel (x about 97.7 to 118.9 um), scan at the strips' south ends
    =====  ====  =====  ==============================================================
 
-Each ingress lane occupies one eighth of the west edge, about 16.3 um, with its
-66 pins in this order from north to south: ``req_valid[i]``, ``req_ready[i]``,
+Each ingress lane occupies 68 slots of 0.24 um (16.3 um) of the west edge, so
+the eight lanes span 130.6 um, with each lane's 66 pins in this order from
+north to south: ``req_valid[i]``, ``req_ready[i]``,
 ``req_vertex[32i]`` up to ``req_vertex[32i+31]``, then ``req_parent[32i]`` up
 to ``req_parent[32i+31]``. Two free slots separate the lanes. Each egress lane
 occupies one quarter of the east edge, with ``out_valid[j]``, ``out_ready[j]``,
@@ -559,31 +563,52 @@ The supply pins are the M8 and M9 straps of section 8.
 7. Clock structure
 ==================
 
-``clk`` enters at the east end of the south mouth and rises 42 um through the
-channel into the band. A root buffer near the middle of the band drives a trunk
-along the band on M6, with double width and spacing, and branches on M5 and M7
-that feed the west strip, the eight channels and the east strip. The trunk
-buffers are large (BUFx12 class) to keep the clock-pin slew within the sign-off
-limit of 60 ps at the typical corner. After the base revision's clock tree,
-the ungated registers were clocked at 351 to 377 ps and the gated ones at 366
-to 395 ps at the slow corner (run record "Base clock tree and global route").
+``clk`` enters near the west end of the south mouth, second from the west after
+``rst_n``, and rises 42 um through the channel into the band. The tree builder forms the tree from the port to every
+clock gate, register and SRAM, and its branches run on M5 with double width
+and spacing near the root. The buffers are large (BUFx12 class and above) to
+keep the clock-pin slew within the sign-off limit of 60 ps at the typical
+corner.
 
-Each bank's clock gate stands at its channel's mouth. Below it the bank's
-registers form one tree, and the SRAM clock pin is connected to that tree after
-it is built, through a buffer of its own beside the clock gate. The macro is
-then clocked 25 to 45 ps earlier than the bank's registers (same run). This helps hold on
-the macro's 74 inputs, where it replaces delay buffers, and it gives the loop
-the same amount of extra time, because the loop starts at the macro and ends at
-a register. It costs the same amount on the paths into the macro, which have
-several hundred picoseconds to spare.
+Clock gating is used throughout. Synthesis places an integrated clock gate
+(ICGx1) ahead of every group of two or more flip-flops that share a load
+enable, including those whose reset has priority over the enable, whose gate
+then opens for the reset too. Each bank also has a gate of its own (ICGx4,
+from the ``pau_clock_gate`` wrapper) that stops the whole bank while it is
+idle, and the gates inside the bank hang below it. The bank gate's enable
+holds the core reset and the clear and drain starts, so the bank is clocked
+through every reset and command. The test enable of every
+gate is driven by ``scan_en``, so shift clocks every chain whatever the
+functional enables hold. The flip-flops that hold through a multiplexer after
+this are listed by ``make check-gating`` with their reason.
 
-The remaining units hold about 30% of the flip-flops, mostly in groups loaded
-under an enable (lane buffers, crossbar registers, east queues and egress
-buffers). The specification asks for clock gating throughout. These groups
-are not gated yet and hold their values through multiplexers, which the README
-lists as open. The port registers (lane buffers, ``req_ready``
-and the egress buffers) sit at their pins on leaves balanced to within 30 ps of
-the mean clock arrival, because the port budgets count from that mean.
+The tree builder balances the gated branches against the free ones on its own
+delay estimates, which left the registers of ``clk`` spread over about 80 ps
+at the slow corner. The flow therefore measures the arrival of every register
+after the tree is built and adds delay cells (BUFx2) ahead of each early
+branch, at the highest cell whose whole branch is early, until the branch
+reaches the arrival of all but the latest 2% of the registers. In the trial
+clock tree of the base revision this took 590 delay cells, and the registers
+of ``clk`` were then within 32.4 ps of each other at the slow corner and
+24.1 ps at the fast corner, with placement estimates. ``make check-skew`` reports the arrival by register group
+for each clock, mode and corner on the built tree.
+
+Each bank's SRAM clock pin is taken off the tree builder and connected after
+it, through a buffer of its own beside the bank's gate. The balance step then
+aims the SRAM 35 ps ahead of the registers. This helps hold on the macro's 74
+inputs, where it replaces delay buffers, and it gives the loop the same amount
+of extra time, because the loop starts at the macro and ends at a register. It
+costs the same amount on the paths into the macro, which have several hundred
+picoseconds to spare.
+
+A gate's enable is checked at the gate's clock pin, which the tree reaches
+earlier than the registers behind the gate. The bank gates are clocked about
+270 ps before the registers and the inner gates about 100 ps before, so an
+enable path has that much less than a period. The enables come from
+registers through a few levels of logic and meet this with margin. The port
+registers (lane buffers, ``req_ready`` and the egress buffers) sit at their
+pins on leaves balanced like the rest, because the port budgets count from the
+mean clock arrival.
 
 ``pclk`` drives about 80 flip-flops of the bridge above the south mouth through
 a small tree of its own.
@@ -625,13 +650,15 @@ add up.
 =======
 
 The design is full scan, with 16 chains stitched by location after placement.
-Chains 0 to 14 run on ``clk`` and hold about 920 flip-flops each (estimate).
+Chains 0 to 14 run on ``clk`` and hold about 830 flip-flops each.
 Chain 15 runs on ``pclk`` and holds the bridge's flip-flops. Chain ``i`` runs
 from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop (SDFHx1) has
 only an inverted output, so every chain inverts at each stage, which the shift
 simulation allows for. No chain ends on the first stage of a synchronizer.
 ``scan_en`` drives the test enable of every clock gate, and ``test_mode`` holds
-both internal resets inactive. Shift runs at 100 MHz on both clocks, with
+both internal resets inactive. Each scan port has a buffer of its own beside
+the pin, placed when the chains are stitched, so that no port meets a
+flip-flop directly. Shift runs at 100 MHz on both clocks, with
 ``scan_en`` and ``test_mode`` at 1, and is timed as its own mode. The SRAM
 macros are not in the chains.
 
@@ -660,67 +687,92 @@ it. Its figures are to be measured at trial synthesis.
 11.1 Area and utilization
 -------------------------
 
-The flip-flops by unit are given in the following table, at ``MERGE_DEPTH`` 4.
-They were counted by elaborating the RTL as it stood at the time of writing in
-Yosys, without mapping, and will move as the RTL changes.
+The specification's 47,000 cells (base) and 51,000 (final) were the first
+estimate. It assumed about 13,800 flip-flops at ``MERGE_DEPTH`` 4 and 33,200
+other cells of about 0.075 um2 each. ``MERGE_DEPTH`` is 2 in the RTL, the
+depth that trial synthesis found nearest the estimate, and the sustained
+workload of the testbench gives 5.71 updates a cycle at that depth, against
+the specification's 5.
 
-.. table:: Flip-flops by unit (count from the RTL)
+The planned size is that of the clock-gated netlist at ``MERGE_DEPTH`` 2. The
+split by unit in the following table (cells and area of each revision,
+flip-flops and clock gates of the base) comes from ``make unit-sizes``, which
+runs the flow's synthesis with every unit kept as a module of its own, so its
+totals are 2.0% (base) and 3.5% (final) above those of the flat netlist that
+the flow places. Areas are after the scan swap, without the SRAMs.
 
-   ============================================  ============
-   Unit                                          Flip-flops
-   ============================================  ============
-   Ingress (16 entries, age order, ready)        1,210
-   Crossbar (16 registers of 42 bits, credits)   750
-   Banks (16 of 611)                             9,780
-   Compaction (16 queues of 2 x 41 bits)         1,340
-   Egress (4 lanes of two entries)               390
-   Registers, sweeper, bridge, synchronizers     340
-   Total                                         about 13,800
-   ============================================  ============
+.. table:: Planned size by unit, ``make unit-sizes``
 
-A bank's 611 flip-flops are mostly its landing buffer (84), merge buffer (174),
-read stage and write-data register (116) and winner queue and output register
-(213). With an SDFHx1 at 0.365 um2, 13,800 flip-flops take about 5,040 um2. The
-other 33,200 of the estimated 47,000 cells, at about 0.075 um2 each, take about
-2,490 um2, so the base scan-inserted netlist is estimated at 7,530 um2. The 16
-macros take 11,236 um2 by their LEF. Utilization here is the area of cells and
-macros over the core area. The specification's starting utilization of 51.5%
-then needs a core of about 36,400 um2, against the 34,740 um2 of the present
-outline, which gives about 54%. On the resized core the final revision's 8%
-more logic gives about 53.2%, against the limit of 56%. On the present core it
-would give about 55.7%, which leaves almost no room for growth in the final
-revision. The cell count, the area and the choice of ``MERGE_DEPTH`` (the depth
-from 2 to 6 whose count comes nearest 47,000) were measured at trial
-synthesis, and the outline follows from them.
+   ==========================  ======  =========  ======  =====  ======  =========
+   Unit                        Base    Base um2   Flops   Gates  Final   Final um2
+   ==========================  ======  =========  ======  =====  ======  =========
+   Ingress                     3,113   572.3      1,185   16     3,113   572.3
+   Crossbar                    13,873  1,668.8    752     16     13,873  1,668.8
+   Banks (16)                  30,521  5,048.2    8,368   208    36,750  5,790.5
+   Compaction                  3,762   780.0      1,436   69     3,762   780.0
+   Egress                      1,111   202.8      392     8      1,111   202.8
+   Sweeper                     189     36.7       67      1      189     36.7
+   Registers                   864     136.1      187     3      890     138.9
+   APB bridge                  208     37.3       80      2      208     37.3
+   Reset synchronizers, top    39      5.1        8       0      39      5.1
+   Total                       53,680  8,487.2    12,475  323    59,935  9,232.3
+   Flow netlist, flat          52,616  8,380.3    12,451  323    57,886  8,928.6
+   ==========================  ======  =========  ======  =====  ======  =========
+
+The netlist has fewer flip-flops than the first estimate and about 41,200
+other cells against 33,200, so the whole excess is logic. Most of it is the
+crossbar: its sixteen 41-bit 16-to-1 selects take about 9,400 cells, and with
+the grant logic they share and about 1,900 buffers that carry each of the 256
+grant terms to 41 AND-OR inputs, about 11,900 cells for 656 output bits. A
+bank takes about 1,910 cells, of which 1,376 are logic: the read of the
+four-deep winner queue into the output register (361), the loop and write
+data (310) and the merge buffer's match compare (about 290) lead. The final
+revision adds about 390 cells a bank, 257 of them for the loop's 32-bit
+compare and about 170 for the merge buffer's keep-the-smaller compare. Nothing
+was padded or cut to reach a size.
+
+The first outline was derived from a netlist in which about 10,000 of the
+12,200 flip-flops held their values through load-enable multiplexers, against
+the specification's clock gating throughout. That netlist had 68,189 cells and
+9,821.0 um2 of cells after the scan swap, and gave a core of 264.762 by
+154.440 um. Gating the clock of every register group with a shared enable
+(section 7) took 15,600 cells and 1,440 um2 out of it, so at 51.5% that
+outline would have started the base revision at about 48.0%. The outline was
+therefore derived again from the gated netlist, before anything was handed to
+chip integration, and that second outline is the frozen one.
 
 The frozen outline is derived from the base scan-inserted netlist at
-``MERGE_DEPTH`` 2 (68,189 cells, 12,195 scan flip-flops, 9,821.0 um2 of cells
-without taps) and the 11,235.8 um2 of the 16 macros, by ``make outline``. At
-the specification's 51.5% these need a core of 40,887 um2. The width is taken
-from the floorplan of section 6.2 (264.76 um), the height is rounded to whole
-rows (572 rows of 0.27 um, 154.44 um), and the width is then trimmed to whole
-sites (4,903 sites of 0.054 um, 264.762 um), which leaves the east strip at
-15.022 um. The starting utilizations that ``make check-utilization`` measures
-in this outline are given in the following table.
+``MERGE_DEPTH`` 2 (52,616 cells, 12,451 scan flip-flops and 323 clock gates,
+8,380.3 um2 of cells without taps) and the 11,235.8 um2 of the 16 macros, by
+``make outline``. At the specification's 51.5% these need a core of
+38,089.5 um2. With the width of the floorplan of section 6.2 (264.76 um), the
+height is rounded to whole rows (533 rows of 0.27 um, 143.910 um), and the
+width then follows from the area, rounded to whole sites (4,901 sites of
+0.054 um, 264.654 um), which leaves the east strip at 14.914 um. Utilization
+here is the area of cells and macros over the core area, without tap cells. The starting
+utilizations that ``make check-utilization`` measures in this outline are
+given in the following table.
 
 .. table:: Starting utilization in the frozen outline
 
    ========  =========  ===============  =============  ===========  =======
    Revision  Cells      Cell area (um2)  Macros (um2)   Utilization  Limit
    ========  =========  ===============  =============  ===========  =======
-   Base      68,189     9,821.0          11,235.8       51.50%       51.5%
-   Final     75,846     10,520.1         11,235.8       53.21%       56%
+   Base      52,616     8,380.3          11,235.8       51.50%       51.5%
+   Final     57,886     8,928.6          11,235.8       52.94%       56%
    ========  =========  ===============  =============  ===========  =======
-
-The measured netlist is about 45% larger than the estimate above, mainly
-because the registers outside the banks hold their values with multiplexers
-rather than clock gates. The README lists this as open.
 
 Clock-tree buffers, hold buffers and timing repair add area after the start.
 The hold buffers at the SRAM inputs would be about 4,700 cells with no early
-SRAM clock (four for each of 74 inputs on 16 macros). The early tap of section
-7 is expected to save most of them, and the count after clock-tree repair is to
-be recorded at the first full pass. SLVT cells are held to at most 25% of the
+SRAM clock (four for each of 74 inputs on 16 macros). With the early tap of
+section 7 the trial clock tree of the base revision needed 122 there, and
+7,857 in all: 1,221 on shift paths and 6,514 on functional paths. Most of the
+functional ones sit on transfers without logic between registers on branches
+that part near the root (winner registers to the compaction queues, crossbar
+registers to the landing buffers, input ports to the lane buffers). There the
+early and late derates on about 280 ps of uncommon clock path at the fast
+corner take about 28 ps, which with the 8 ps of hold uncertainty and the
+flow's 15 ps margin exceeds what the clock-to-output delay leaves. SLVT cells are held to at most 25% of the
 cells. The flow maps to LVT first, and the delay estimates below use RVT, so
 they are conservative.
 
@@ -784,6 +836,21 @@ ps.
    Total                                                 790
    Slack                                                 321
    ====================================================  =====
+
+The entry valid bit and the bank-select bits (vertex bits 3 to 0) are held in
+four equal copies per entry, so that no lane-buffer register drives the whole
+crossbar. Copy ``c`` feeds the bank decode, candidate and select of banks
+``4c`` to ``4c+3`` and the grant terms of entries ``4c`` to ``4c+3``. The
+same-bank compare of entries ``i`` and ``j`` reads copy ``j/4`` of entry ``i``
+and copy ``i/4`` of entry ``j``, so every copy feeds at most four compares.
+Each valid copy then drives 8 loads and each bank-select bit 4 to 8, against
+19 to 31 on the single bank bits and about 32 on the entry valid before. In the
+first layout one such net, buffered once for 45 loads and detoured by the
+router, gave 351 ps of slew and the worst setup paths of the block. The copies
+add 256 flip-flops and carry a keep attribute, without which synthesis merges
+equal registers. The arbitration logic and its depth are unchanged, so grants,
+their order and their cycle stay as before. The age matrix stays single, with
+3 loads per bit.
 
 The grant also frees the lane's entry and so feeds ``req_ready``, two levels
 after the grant, for about 680 ps in all. The transport stages (edge 1 to 2 in

@@ -61,6 +61,28 @@ set ::clock_tree_built 1
 read_sdc $::env(PAU_SDC)
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
+
+# The tree builder balances the gated branches against the free ones on its
+# own delay model, and left the registers of clk spread over about 80 ps at
+# the slow corner, mostly free branches and shallow gates early. Each early
+# branch gets delay cells ahead of its highest cell whose whole branch is
+# early, up to the arrival of all but the latest 2 % of the registers. The
+# SRAMs aim 35 ps ahead of that, as above.
+source $::env(PAU_FLOW)/clock_balance.tcl
+pau::balance::clock clk  [[$block findBTerm clk] getNet]  35 20 3
+pau::balance::clock pclk [[$block findBTerm pclk] getNet] 0  20 3
+
+# ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+
+source $::env(PAU_FLOW)/scan.tcl
+pau::scan::order_by_clock
+estimate_parasitics -placement
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

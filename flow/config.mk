@@ -13,6 +13,11 @@ export SDC_FILE         = $(PROJECT)/constraints/pau_func.sdc
 export PAU_SDC          = $(SDC_FILE)
 export PAU_FLOW         = $(FLOW_DIR)
 
+# The stage reports time every path through the clock gates, which took
+# about eight minutes after the tree. The stages' own lines and the checks of
+# this project report what is needed.
+export SKIP_REPORT_METRICS = 1
+
 # ---------------------------------------------------------------------------
 # Libraries and corners
 # ---------------------------------------------------------------------------
@@ -78,8 +83,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+# The first routed layouts read 76 ps (base) and 41 ps (final) of setup below
+# their global route. Most of it was one detoured net of 45 loads, which the
+# crossbar's register copies removed, so repair after the tree and at global
+# route aims 30 ps above zero rather than the whole shortfall. The ECO on the
+# routed database repairs what is left.
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl

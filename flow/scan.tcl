@@ -337,6 +337,119 @@ namespace eval pau::scan {
         return [llength $flops]
     }
 
+    # -----------------------------------------------------------------------
+    # Order by clock branch
+    # -----------------------------------------------------------------------
+
+    # Scan flip-flops in depth-first order of the clock tree, the loads of
+    # each net taken west to east and south to north
+    proc clock_order {net order_name} {
+        upvar 1 $order_name order
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            lassign [centre $inst] x y
+            lappend loads [list $x $y $inst]
+        }
+        foreach item [lsort -real -index 0 [lsort -real -index 1 $loads]] {
+            set inst [lindex $item 2]
+            set master [[$inst getMaster] getName]
+            if {[is_scan_flop $inst]} {
+                dict set order $inst [dict size $order]
+                continue
+            }
+            if {[string match ICG* $master]} {
+                set next [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+            } else {
+                continue
+            }
+            if {$next ne "NULL"} {
+                clock_order $next order
+            }
+        }
+    }
+
+    # Flip-flops of chain index, from scan_in to scan_out
+    proc chain_flops {index} {
+        set net [[block] findNet "scan_in_buffered_$index"]
+        if {$net eq "NULL"} {
+            error "pau::scan: chain $index has no buffered scan input"
+        }
+        set flops {}
+        for {set count 0} {$count < 100000} {incr count} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                    if {$next ne ""} {
+                        error "pau::scan: net [$net getName] of chain $index feeds two scan inputs"
+                    }
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} {
+                return $flops
+            }
+            lappend flops $next
+            set net [output_net $next]
+        }
+        error "pau::scan: chain $index does not end"
+    }
+
+    # After the tree is built, each chain keeps its flip-flops and takes
+    # them in the order of the clock tree, so that neighbours in a chain
+    # mostly share a leaf net. Stitched by location only, neighbours sat on
+    # branches that parted near the root, and the derates on the long
+    # uncommon clock paths failed hold on most shift paths.
+    proc order_by_clock {} {
+        variable chains_on_clk
+        variable chain_on_pclk
+        set order [dict create]
+        foreach port {clk pclk} {
+            clock_order [port_net $port] order
+        }
+        set moved 0
+        for {set index 0} {$index <= $chain_on_pclk} {incr index} {
+            set flops [chain_flops $index]
+            foreach inst $flops {
+                if {![dict exists $order $inst]} {
+                    error "pau::scan: [$inst getName] of chain $index is not on a clock tree"
+                }
+            }
+            set keyed {}
+            foreach unit [units $flops] {
+                lappend keyed [list [dict get $order [lindex $unit 0]] $unit]
+            }
+            set ordered [concat {*}[lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]]
+            if {[llength $ordered] != [llength $flops]} {
+                error "pau::scan: chain $index lost flip-flops in ordering"
+            }
+
+            set last_net [output_net [lindex $flops end]]
+            set out_buffer [[block] findInst "scan_out\[$index\]_buffer"]
+            if {$out_buffer eq "NULL"} {
+                error "pau::scan: scan_out\[$index\] has no port buffer"
+            }
+            foreach inst $flops {
+                [$inst findITerm SI] disconnect
+            }
+            set previous [[block] findNet "scan_in_buffered_$index"]
+            foreach inst $ordered {
+                [$inst findITerm SI] connect $previous
+                set previous [output_net $inst]
+            }
+            [$out_buffer findITerm A] disconnect
+            [$out_buffer findITerm A] connect $previous
+            foreach old $flops new $ordered {
+                if {$old ne $new} { incr moved }
+            }
+        }
+        utl::info FLW 904 "pau: scan chains ordered by clock branch, $moved flip-flops moved"
+        return $moved
+    }
+
     proc stitch {} {
         variable chains_on_clk
         variable chain_on_pclk

@@ -39,6 +39,10 @@ The runs are listed in the following table.
                            ``scan_bad.py``)
    ``check-scan``          same netlist with one flip-flop's SE tied low    fails, chain 11 has 1,610 of 3,233 bits
                                                                             wrong
+   ``check-scan``          placed gated database with the SE of clock gate  fails, chain 5 has 3,301 of 3,301 bits
+                           ``_79232_`` on a tie-low cell                    unknown
+   ``check-scan``          same database with the SE of ``_79194_`` on its  fails, chains 10 to 13 have every bit
+                           own ENA net                                      unknown
    ``check-reset``         RTL copy without the reset of the bridge's       fails in 4 of 4 runs, ``pready`` unknown
                            request flip-flop                                at power-up
    ``check-reset``         RTL copy without the reset of the sweeper's      fails, ``req_ready`` unknown at power-up
@@ -84,6 +88,74 @@ The tool's own lines for two of them:
        base:  INPUT SIGNAL (M4 0.000 95.328 0.200 95.352)
        final: INPUT SIGNAL (M4 0.000 95.424 0.200 95.448)
    compare_pins: FAIL 1 differences between base and final
+
+The scan shift holds the functional enable (ENA) of every clock gate at 0
+for the whole run, so that a gate opens only through SE from ``scan_en``.
+Before, the enables came from flip-flop states, and a gate with a wrong SE
+was caught only when the shifted data happened to close it. The netlist step
+lists the ICG instances of the database, and the chain trace compares that
+list with the gates of the netlist and writes a ``force`` statement for each
+into a testbench include. The check fails when the list is empty, when it
+differs from the netlist, or when the count of forces that the simulation
+reports differs from the list. Icarus joins a port to the net outside, so a
+force holds the whole enable net. The trace therefore fails when an enable
+net lies on a scan path or on ``scan_en``. On the gated base revision every
+enable net is driven by a logic gate and none carries scan data.
+
+The bad databases were copies of ``build/cts_exp/place_x4.odb`` (placed,
+stitched, 323 gates), each with one gate's SE moved off ``scan_en`` in
+OpenROAD. Clock gate ``_79232_`` clocks 2 flip-flops and ``_79194_`` clocks
+72. The tie-low copy was made with these lines.
+
+.. code-block:: tcl
+
+   set se [[$block findInst _79232_] findITerm SE]
+   $se disconnect
+   set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] bad_tie_low]
+   set low [odb::dbNet_create $block bad_se_low]
+   [$tie findITerm L] connect $low
+   $se connect $low
+   write_db gate_se_low.odb
+
+Each copy was run with ``scripts/scan_shift.sh DATABASE build/scan/gated_NAME``,
+and the netlists of ``tests/own_checks/scan_bad.py`` with the ``--netlist``
+form. The testbench before the change was run on the same netlists for
+comparison. The results are given in the following table.
+
+.. table:: Scan shift of the gated base revision with the enables held at 0
+
+   =======================  ==============  ======================================================
+   Input                    Enables         Result
+   =======================  ==============  ======================================================
+   unchanged database       held at 0       pass, 16 of 16 chains
+   ``_79232_`` SE tie-low   from logic      chain 5 has 835 of 3,301 bits wrong, from edge 2,475
+   ``_79232_`` SE tie-low   held at 0       chain 5 has 3,301 of 3,301 bits unknown, from edge 825
+   ``_79194_`` SE on ENA    from logic      chains 12 and 13 unknown, 10 and 11 half wrong from
+                                            edge 1,650
+   ``_79194_`` SE on ENA    held at 0       chains 10 to 13 have 3,301 of 3,301 bits unknown
+   two SI nets swapped      held at 0       chains 1 and 2 reach each other's ``scan_out``
+   one flip-flop SE low     held at 0       chain 10 has 2,470 of 3,301 bits wrong
+   =======================  ==============  ======================================================
+
+Both gate faults were also caught by the earlier testbench on this database,
+but only in part and, for ``_79232_``, only once the random bits began. The
+trace flags both statically as well (``SE off scan_en``). The list checks
+were seen to fail on the trace alone with an empty list, one gate left out,
+an extra name, an enable net joined to a scan net, and a simulation log with
+322 forces or none. The tool's own lines:
+
+.. code-block:: text
+
+   trace: FAIL clock gate _79232_ has SE off scan_en
+   trace: 323 of 323 database clock gates held off, 323 in the netlist
+       5  clk       825  odd     FAIL 3301 of 3301 bits wrong (3301 unknown), first after edge 825
+   scan shift: 323 clock gates held off with ENA at 0
+   scan shift: 15 of 16 chains pass
+   scan_shift: FAIL scan shift of gated_se_low failed
+
+   trace: FAIL no clock gates (ICG masters) in the database
+   trace: FAIL clock gate _79109_ has ENA on a scan path or scan_en
+   scan shift: FAIL 322 clock gates held off, 323 listed
 
 3. Clock gating check
 =====================

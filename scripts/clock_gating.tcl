@@ -5,9 +5,28 @@
 
 # Flip-flops that hold their value without a clock gate. Each entry is a
 # list of a glob pattern on the instance name, with escapes removed
-# (g_bank[3].u_bank...), and the written reason. Entries are added with
-# their reason once the gated netlist shows them.
+# (g_bank[3].u_bank...), and the written reason.
 set ungated_reasons {
+    {u_ingress/pair_older*
+     "age-order bits, each formed in every cycle from its own value and two entries' writes"}
+    {u_ingress/kept*
+     "each bit loads under its own entry's write, a group of one, where a gate is larger than the multiplexer"}
+    {u_ingress/slot_valid*
+     "valid flags, set and cleared in every cycle from their own value"}
+    {u_ingress/req_ready*
+     "ready flags, formed in every cycle from the slot state, which their own transfer changes"}
+    {u_compact.g_queue*.entry_valid*
+     "valid flags, set and cleared in every cycle from their own value"}
+    {u_egress.g_lane*_valid*
+     "valid flags, set and cleared in every cycle from their own value or under an enable of their own"}
+    {u_regs/*_count*
+     "event counters, which add the cycle's events in every cycle"}
+    {u_regs/*_sticky*
+     "sticky status bits, set by events and cleared by a read, formed in every cycle"}
+    {u_sweeper.*
+     "command state machine, next state formed in every cycle, enables of single flip-flops"}
+    {u_apb_bridge.bridge_request*
+     "handshake request level, a single flip-flop under an enable of its own"}
 }
 
 # A load-enable multiplexer is looked for this many cell levels back from

@@ -19,6 +19,8 @@ SHIFT_LINE = re.compile(
     r"^SHIFT chain (\d+) length (\d+) parity (\d+) checked (\d+) "
     r"mismatches (\d+) unknown (\d+) first (-?\d+)$"
 )
+GATES_LINE = re.compile(r"^SHIFT GATES forced (\d+)$")
+FORCE_LINE = re.compile(r"^force dut\.")
 
 
 class TraceError(Exception):
@@ -306,6 +308,7 @@ class Tracer:
             if port.startswith("scan_out["):
                 self.port_of_net.setdefault(netlist.find(port), []).append(port)
         self.clock_cache = {}
+        self.scan_nets = set()
 
     def is_scan_flop(self, instance):
         cell = self.netlist.master(instance)
@@ -325,6 +328,7 @@ class Tracer:
         queue = [(start, 0)]
         while queue:
             net, inversions = queue.pop()
+            self.scan_nets.add(net)
             for port in self.port_of_net.get(net, []):
                 endpoints.append(("port", port, inversions))
             for instance, pin in self.netlist.loads.get(net, []):
@@ -500,6 +504,38 @@ def trace(arguments):
         print(f"trace: FAIL clock gate {name} has SE off scan_en")
     if unchained or plain or len(open_gates) != len(gates):
         failures += 1
+
+    # Clock gates held off in the shift
+    # Icarus joins a port to the net outside, so forcing ENA holds the whole
+    # enable net. Such a net must not carry scan data or scan_en.
+    in_netlist = {name.lstrip("\\"): name for name in gates}
+    if arguments.gates:
+        with open(arguments.gates) as handle:
+            listed = {line.strip() for line in handle if line.strip()}
+    else:
+        listed = {name.lstrip("\\") for name, (master, _) in netlist.instances.items()
+                  if master.startswith("ICG")}
+    forced = sorted(in_netlist[name] for name in listed if name in in_netlist)
+    blocked = [name for name in forced
+               if netlist.net(name, "ENA") in tracer.scan_nets | {netlist.find("scan_en")}]
+    with open(arguments.force, "w") as handle:
+        for name in forced:
+            reference = name + " " if name.startswith("\\") else name
+            handle.write(f"force dut.{reference}.ENA = 1'b0; forced_gates++;\n")
+    source = "database" if arguments.gates else "netlist"
+    print(f"trace: {len(forced)} of {len(listed)} {source} clock gates held off, "
+          f"{len(gates)} in the netlist")
+    if not listed:
+        print(f"trace: FAIL no clock gates (ICG masters) in the {source}")
+    for name in sorted(listed - set(in_netlist))[:5]:
+        print(f"trace: FAIL clock gate {name} of the {source} has no gate model in the netlist")
+    for name in sorted(set(in_netlist) - listed)[:5]:
+        print(f"trace: FAIL clock gate {name} of the netlist is missing from the {source} list")
+    for name in blocked[:5]:
+        print(f"trace: FAIL clock gate {name} has ENA on a scan path or scan_en")
+    if not listed or len(forced) != len(listed) or len(forced) != len(gates) or blocked:
+        failures += 1
+
     for index, clock, length, parity, error in rows:
         state = f"FAIL {error}" if error else "traced"
         print(f"trace: chain {index:2d}  {clock:5s}  {length:5d}  parity {parity}  {state}")
@@ -515,15 +551,23 @@ def report(arguments):
                 rows[int(index)] = (int(index), clock, int(length), int(parity), error)
     results = {}
     done = False
+    held_off = None
     if arguments.log and os.path.exists(arguments.log):
         with open(arguments.log) as handle:
             for line in handle:
                 line = line.strip()
                 match = SHIFT_LINE.match(line)
+                gates = GATES_LINE.match(line)
                 if match:
                     results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+                elif gates:
+                    held_off = int(gates.group(1))
                 elif line.startswith("SHIFT DONE"):
                     done = True
+    forces = 0
+    if arguments.force and os.path.exists(arguments.force):
+        with open(arguments.force) as handle:
+            forces = sum(1 for line in handle if FORCE_LINE.match(line))
     passed = 0
     print(f"{'chain':>5}  {'clock':5}  {'length':>6}  {'parity':6}  result")
     for index, clock, length, parity, error in rows:
@@ -545,8 +589,15 @@ def report(arguments):
                 passed += 1
         parity_name = "odd" if parity else "even"
         print(f"{index:5d}  {clock:5}  {length:6d}  {parity_name:6}  {result}")
+    gates_held = held_off is not None and held_off == forces and forces > 0
+    if held_off is None:
+        print(f"scan shift: FAIL no count of clock gates held off ({forces} listed)")
+    elif not gates_held:
+        print(f"scan shift: FAIL {held_off} clock gates held off, {forces} listed")
+    else:
+        print(f"scan shift: {held_off} clock gates held off with ENA at 0")
     print(f"scan shift: {passed} of {len(rows)} chains pass")
-    return 0 if passed == len(rows) and rows else 1
+    return 0 if passed == len(rows) and rows and gates_held else 1
 
 
 def main():
@@ -562,11 +613,14 @@ def main():
     command.add_argument("--clock", action="append", default=[], metavar="INDEX=PORT")
     command.add_argument("--table", required=True)
     command.add_argument("--summary", required=True)
+    command.add_argument("--gates", help="clock gates of the database, one a line")
+    command.add_argument("--force", required=True, help="testbench include that holds ENA at 0")
 
     command = commands.add_parser("report")
     command.add_argument("--summary", required=True)
     command.add_argument("--chains", type=int, default=16)
     command.add_argument("--log")
+    command.add_argument("--force", help="testbench include written by the trace")
 
     arguments = parser.parse_args()
     try:

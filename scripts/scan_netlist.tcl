@@ -33,3 +33,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "scan_netlist: [llength $physical] physical-only masters, $removed instances left out"
 
 write_verilog -remove_cells $physical $::env(NETLIST_FILE)
+
+# Clock gates
+# Names are written as the netlist shows them, without the escapes of the
+# database. The trace fails on an empty list.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [string map {\\ {}} [$inst getName]]
+    }
+}
+set gate_file [open $::env(GATE_FILE) w]
+foreach gate [lsort $gates] {
+    puts $gate_file $gate
+}
+close $gate_file
+puts "scan_netlist: [llength $gates] clock gates"

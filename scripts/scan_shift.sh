@@ -80,11 +80,13 @@ mark=$SECONDS
 # ---------------------------------------------------------------------------
 
 netlist=$out/netlist.v
+gate_list=()
 if [[ -n $odb ]]; then
-    ODB_FILE=$odb NETLIST_FILE=$netlist timeout 600 \
+    ODB_FILE=$odb NETLIST_FILE=$netlist GATE_FILE=$out/gates.txt timeout 600 \
         openroad -no_init -exit scripts/scan_netlist.tcl > "$out/netlist.log" 2>&1
     status=$?
-    if [[ $status -ne 0 || ! -s $netlist ]] || grep -q '^\[ERROR' "$out/netlist.log"; then
+    gate_list=(--gates "$out/gates.txt")
+    if [[ $status -ne 0 || ! -s $netlist || ! -f $out/gates.txt ]] || grep -q '^\[ERROR' "$out/netlist.log"; then
         tail -20 "$out/netlist.log" >&2
         fail "netlist of $odb not written (status $status, see $out/netlist.log)"
     fi
@@ -119,11 +121,13 @@ timeout 600 python3 scripts/scan_chains.py trace \
     --models "${models[@]}" \
     --clock 15=pclk \
     --table "$out/chains.hex" \
-    --summary "$out/chains.tsv" | tee "$out/trace.log"
+    --summary "$out/chains.tsv" \
+    "${gate_list[@]}" \
+    --force "$out/clock_gates.svh" | tee "$out/trace.log"
 trace_status=$?
 times+=", models and trace $((SECONDS - mark)) s"
 mark=$SECONDS
-if [[ ! -s $out/chains.tsv || ! -s $out/chains.hex ]]; then
+if [[ ! -s $out/chains.tsv || ! -s $out/chains.hex || ! -f $out/clock_gates.svh ]]; then
     python3 scripts/scan_chains.py report --summary "$out/chains.tsv" | tee "$out/report.log"
     fail "chain trace wrote no table (see $out/trace.log)"
 fi
@@ -133,7 +137,7 @@ fi
 # ---------------------------------------------------------------------------
 
 sim_status=0
-timeout 900 iverilog -g2012 -s scan_shift_tb -o "$out/sim" \
+timeout 900 iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/sim" \
     "$bench" "$netlist" "$out/cells.v" "${models[@]}" > "$out/compile.log" 2>&1
 status=$?
 if [[ $status -ne 0 || -s $out/compile.log ]]; then
@@ -158,7 +162,8 @@ times+=", compile and simulation $((SECONDS - mark)) s"
 # Result
 # ---------------------------------------------------------------------------
 
-python3 scripts/scan_chains.py report --summary "$out/chains.tsv" --log "$out/sim.log" | tee "$out/report.log"
+python3 scripts/scan_chains.py report --summary "$out/chains.tsv" --log "$out/sim.log" \
+    --force "$out/clock_gates.svh" | tee "$out/report.log"
 report_status=$?
 echo "scan_shift: $out, $((SECONDS - started)) s ($times)"
 

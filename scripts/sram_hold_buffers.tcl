@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# sram_hold_buffers.tcl  Hold buffers ahead of the SRAM inputs
+# sram_hold_buffers.tcl  Hold buffers by the pin they protect
 # ---------------------------------------------------------------------------
 # Runs in the flow's environment (make count-hold) on ODB_FILE.
 
@@ -72,3 +72,59 @@ set count [dict size $seen]
 puts [format "sram_hold_buffers: %d hold buffers in chains to %d SRAM inputs (%.2f an input, longest %d)" \
     $count $pins [expr {double($count) / $pins}] $worst]
 puts [format "sram_hold_buffers: %d hold buffers in the design" $total]
+
+# ---------------------------------------------------------------------------
+# Hold buffers by cause
+# ---------------------------------------------------------------------------
+
+# Each hold buffer is followed forward through further hold buffers to the
+# pins that its chain feeds: an SRAM input, a scan input (SI, shift paths) or
+# anything else (functional paths). A chain that feeds several kinds counts
+# under the first of those three.
+proc cause_of {inst} {
+    set kinds {}
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} {
+        error "sram_hold_buffers: hold buffer [$inst getName] drives no net"
+    }
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[[$load getMaster] getName] eq "fakeram_256x64"} {
+                lappend kinds sram
+            } elseif {[is_hold_buffer $load]} {
+                set next $load
+            } elseif {$pin eq "SI"} {
+                lappend kinds scan
+            } else {
+                lappend kinds functional
+            }
+        }
+        foreach port [$net getBTerms] {
+            lappend kinds functional
+        }
+        if {$next eq ""} break
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    foreach kind {sram scan functional} {
+        if {$kind in $kinds} { return $kind }
+    }
+    error "sram_hold_buffers: hold buffer [$inst getName] feeds no pin"
+}
+
+set causes [dict create sram 0 scan 0 functional 0]
+foreach inst [$block getInsts] {
+    if {[is_hold_buffer $inst]} {
+        dict incr causes [cause_of $inst]
+    }
+}
+puts [format "sram_hold_buffers: by cause: %d at SRAM inputs, %d on scan paths, %d on functional paths" \
+    [dict get $causes sram] [dict get $causes scan] [dict get $causes functional]]

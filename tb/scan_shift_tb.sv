@@ -94,6 +94,7 @@ module scan_shift_tb;
   endfunction
 
   string table_file;
+  int    forced_gates;
   int    seed;
   int    longest;
   int    prefix;
@@ -155,6 +156,13 @@ module scan_shift_tb;
         end
       end
     end
+
+    // Functional clock-gate enables
+    // ENA of every gate is forced to 0 for the whole run, so that only SE,
+    // from scan_en, opens the gate. The list comes from the chain trace.
+    forced_gates = 0;
+    `include "clock_gates.svh"
+    $display("SHIFT GATES forced %0d", forced_gates);
 
     // Shift mode
     clk        = 1'b0;
