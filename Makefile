@@ -23,6 +23,7 @@
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
 #   make check-views        read-back checks of the hand-off views, REV=base|final
 #   make congestion         global-route congestion table and map (ODB=..., OUT=...)
+#   make final-drop         base against final table for the run record (runs/final_drop_table.rst)
 #   make signoff            both revisions to GDS, both sign-off runs and every own check
 #   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
@@ -295,6 +296,22 @@ congestion:
 	    $(ORFS) WORK_HOME=$(CURDIR)/build/handoff/congestion NUM_CORES=4 run \
 	    RUN_SCRIPT=$(abspath scripts/congestion.tcl) RUN_LOG_NAME_STEM=congestion
 	python3 scripts/congestion_map.py $(abspath $(OUT))
+
+# ---------------------------------------------------------------------------
+# Base against final
+# ---------------------------------------------------------------------------
+
+.PHONY: final-drop
+
+# Reads both sign-off folders and runs its own sessions on the routed
+# databases, three at a time, in build/final_drop.
+BASE_SIGNOFF     ?= build/signoff/pau
+FINAL_SIGNOFF    ?= build/signoff/pau_final
+FINAL_DROP_TABLE ?= runs/final_drop_table.rst
+
+final-drop:
+	python3 scripts/final_drop.py --base-signoff $(BASE_SIGNOFF) --final-signoff $(FINAL_SIGNOFF) \
+	    --base-odb $(BASE_ODB) --final-odb $(FINAL_ODB) --work build/final_drop --table $(FINAL_DROP_TABLE) --jobs 3
 
 # ---------------------------------------------------------------------------
 # Layout picture

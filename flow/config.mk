@@ -90,6 +90,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # routed database repairs what is left.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 30
+
+# Under that margin about 700 endpoints read short at global route, most of
+# them port paths whose outside delay leaves nothing to gain, and repair over
+# all of them stalled for more than ten minutes without moving the worst
+# slack. Repair works on the worst tenth of them.
+export TNS_END_PERCENT        = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl

@@ -348,3 +348,38 @@ corners, 643 without a net (the clock tree's dummy loads among them) and
 10 unused input ports without a load. ASAP7's extraction rules have one corner, so one
 SPEF serves both. The DEF was not checked against the netlist, and the GDS
 not at all.
+
+6. Base against final table
+===========================
+
+``make final-drop`` (scripts/final_drop.py) writes the table of the run
+record on the final revision from both sign-off folders and both routed
+databases. It refuses a sign-off folder whose ``report.json`` names another
+routed database by checksum, and it holds the worst slack of its own loop
+session to the sign-off figure within 0.5 ps. It was run on the first,
+ungated layouts into ``build/final_drop/``, where it wrote its table in 1
+minute 44 seconds at three sessions at a time. It was then run with bad
+copies of the final revision's sign-off folder (links to the real files,
+one of them removed or replaced) in ``build/final_drop/bad/``, with the
+results in the following table.
+
+.. table:: Base against final table on bad inputs
+
+   ==================================================  ==========================================
+   Bad input                                           Result
+   ==================================================  ==========================================
+   ``ir/VSS.log`` removed                              fails, IR report of VSS is missing
+   ``timing/shift/FF/sta.tsv`` removed                 fails, timing table is missing
+   ``timing/func/SS/sta.tsv`` cut after 150,000 lines  fails, the table lists no macro pins
+   ``power_mw`` removed from ``report.json``           fails, no figure power_mw
+   ``Percentage drop`` line removed from ``VDD.log``   fails, no line 'Percentage drop'
+   base sign-off folder given for the final revision   fails, checksums of the database differ
+   ``parasitics/SS.spef`` of the base revision         fails after all sessions, loop session
+                                                       reads +39.92 ps against the sign-off
+                                                       -40.86 ps
+   ==================================================  ==========================================
+
+Each run exited with status 1 and wrote no table. The last case left 6,034
+SPEF warnings in the loop session, so the generator now also fails on any
+such warning. Run again on that folder, it stops with "loop session (final)
+left 6034 parasitics unread".

@@ -1,0 +1,149 @@
+.. ---------------------------------------------------------------------------
+.. clock_gating.rst  Gated netlist, balanced tree and second outline
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run record: gated netlist, balanced tree and outline
+=====================================================
+
+1. Runs
+=======
+
+The netlist changes were tried in work folders of their own on eight
+threads, base revision first, then both revisions in the outline derived from
+the gated netlist: synthesis, floorplan, placement, clock tree and global
+route. Figures are the flow's own, with placement or global-route parasitics,
+unless a check of the project is named.
+
+2. Clock gating
+===============
+
+The first routed layouts held about 10,000 of their 12,200 flip-flops through
+load-enable multiplexers, and only the 16 bank gates of the RTL existed.
+Synthesis now runs Yosys's ``clockgate`` pass ahead of flip-flop mapping
+(``flow/synth.tcl``). A first trial gated only registers whose enable has
+priority over their reset, 218 gates. Legalizing reset-over-enable registers
+to enable-over-reset types first, with the reset joined to the enable, raised
+that to 307 gates. The scan swap joins every gate's test enable to
+``scan_en`` (307 joined, log line FLW-0903).
+
+.. table:: Base netlist before and after gating
+
+   ===========================================  ===========  ===========
+   Figure                                       Ungated      Gated
+   ===========================================  ===========  ===========
+   Cells at synthesis                           68,232       52,644
+   Area at synthesis, with SRAMs (um2)          19,943.9     18,483.1
+   Cells after the scan swap                    68,189       52,616
+   Cell area after the scan swap (um2)          9,821.0      8,380.3
+   Clock gates                                  16           323
+   Flip-flops behind a gate                     8,368        11,215
+   Flip-flops loading every cycle               865          929
+   Enable multiplexers without a listed reason  2,962        0
+   Power, bench workload (mW)                   116.9        see section 7
+   ===========================================  ===========  ===========
+
+The ungated column of the gating figures is ``make check-gating`` on the first
+routed base database, the gated column on the trial placement. The 307
+flip-flops of the gated netlist that still hold their value in logic are
+listed by ``make check-gating`` with their reason: age-order bits, valid
+flags, counters, the command state machine and single flip-flops under an
+enable of their own.
+
+The bank gate was an ICGx2. After the first gated clock tree it drove the
+roots of the bank's register tree, of its inner gates' tree and of the SRAM's
+clock buffer, with 125 ps of delay and 300 ps of slew at the slow corner:
+
+.. code-block:: text
+
+   3   38.88  314.53  128.76  440.07 ^ g_bank[5].u_bank.u_clock_gate.u_icg/GCLK (ICGx2_ASAP7_75t_R)
+
+The wrapper now holds an ICGx4, which gave 36 ps and 23 ps in the next tree.
+
+3. Clock tree
+=============
+
+The first gated tree came out of the tree builder with its latency balancing
+(CTS-0036, 234 delay buffers) and still left the registers of ``clk`` spread
+over 150 ps, mostly because of the ICGx2 above. With the ICGx4 the spread was
+517 to 617 ps (probe of the placed database, both corners loaded). The flow
+now measures every register's arrival after the tree and adds delay cells
+ahead of each early branch (``flow/clock_balance.tcl``):
+
+.. code-block:: text
+
+   clock_balance: clk round 0, target 576.2 ps, 294 delay cells
+   clock_balance: clk round 1, target 576.2 ps, 227 delay cells
+   clock_balance: clk round 2, target 576.2 ps, 69 delay cells
+   clock_balance: clk registers from 505.4 to 582.9 ps before, 551.2 to 582.1 ps after
+
+``make check-skew`` on the trial tree of the base revision, one corner a
+session:
+
+.. code-block:: text
+
+   clock_skew: clk   insertion      registers  12375    553.3    568.5    585.7    32.4
+   clock_skew: clk register spread 32.4 ps over 12375 registers, limit 50 ps at the slow corner in func mode
+   clock_skew: clk   insertion      registers  12375    318.3    329.2    342.4    24.1
+   clock_skew: clk register spread 24.1 ps over 12375 registers, limit 50 ps at the slow corner in func mode
+
+The SRAMs lead the register mean by 13 to 43 ps at the slow corner and 11 to
+31 ps at the fast corner.
+
+Balanced, the tree still needed hold repair on 13,145 endpoints, and the repair
+was stopped after about 1,750 buffers. Nearly all of them were shift paths:
+the chains were stitched by location before the tree, so neighbours in a chain
+sat on branches that part near the root, and the early and late derates on
+those long uncommon clock paths outweighed the clock-to-output delay. After
+the tree the chains now keep their flip-flops and take them in clock-tree
+order (``pau::scan::order_by_clock``). A probe of the same tree then counted
+79 of 12,451 scan inputs with less than 15 ps of hold slack. Hold buffers
+after the tree, by ``make count-hold``:
+
+.. table:: Hold buffers after the tree, base
+
+   =====================  =========================  ==========================
+   Cause                  First layout (ungated)     Gated, balanced, ordered
+   =====================  =========================  ==========================
+   SRAM inputs            90                         122
+   Shift paths            not counted                1,221
+   Functional paths       not counted                6,514
+   All                    9,066                      7,857
+   =====================  =========================  ==========================
+
+The aim of 2,500 is missed. Most functional hold buffers stand on transfers
+without logic between registers on branches that part near the root: the
+compaction queues' data from the banks' winner registers (910 endpoints), the
+lane buffers' data from the input ports (500 and 256), and the banks' landing
+and read registers from the crossbar (491 and 467). At the fast corner the
+derates on about 280 ps of uncommon clock path take about 28 ps there, and
+with the 8 ps of hold uncertainty and the flow's 15 ps margin that exceeds
+the clock-to-output delay. A shorter tree or placing those register pairs on
+shared branches would cut them. Neither was tried.
+
+4. Reset and test-mode distribution
+===================================
+
+The reset synchronizers are now kept as modules in synthesis, so the
+test-mode gate stays at their outputs and the synchronized reset net leaves
+it. In the trial placement the core's gate is a NOR2x2 of the synchronizer's
+inverted reset and ``test_mode`` (``u_core_reset/_11_``), and its net
+``core_reset`` drives four buffers of a tree that placement's repair built,
+where the first layouts had left the inverted ``test_mode`` on one INVx1. The
+figures of the electrical check before routing are in section 6.
+
+5. Scan ports
+=============
+
+Each scan port now has a BUFx2 beside its pin, inserted when the chains are
+stitched, so no port meets a flip-flop.
+
+6. Global route
+===============
+
+RESULTS_GRT
+
+7. Open
+=======
+
+OPEN_ITEMS
