@@ -18,69 +18,297 @@ on its own clock. The ports, registers and their behaviour are specified in the
 Chudleigh-PAU interface specification, and the design in the Chudleigh-PAU
 design plan.
 
-2. Interfaces and timing
+The block is built flat in ASAP7 for 900 MHz at the slow corner. Both
+revisions (section 2) use one outline, one pin list and one clock structure.
+Every register group that shares a load enable is clock-gated, and the
+registers of ``clk`` are balanced on one tree.
+
+Each figure in these notes names the run that made it. Most come from the
+layouts of the frozen outline at global route, and the sign-off of the routed
+layouts will replace them.
+
+2. Revisions
+============
+
+The block is delivered in two revisions. The base revision applies the
+first-winner compare-and-set only. The final revision adds the atomic-min mode
+for connected-components labelling and awaits the graph-software customer's
+approval of its tie rule. The differences are listed in the following table.
+
+.. table:: Revisions
+
+   ===========================  =============================  =============================
+   Item                         Base                           Final
+   ===========================  =============================  =============================
+   Winner rule                  first update to an unvisited   as base, or atomic-min when
+                                word                           CONFIG.MIN_MODE is 1
+   ID.REVISION                  0                              1
+   CONFIG (0x008)               unmapped, ends with PSLVERR    read and write
+   Views                        ``build/views/pau``            ``build/views/pau_final``
+   Sign-off configuration       ``signoff/pau.toml``           ``signoff/pau_final.toml``
+   Cells after global route     65,590                         70,332
+   Starting utilization         51.50%                         52.94%
+   Flip-flops on ``clk``        12,375                         12,377
+   ===========================  =============================  =============================
+
+The outline, pin positions, pin order, macro placement, power grid, SDC and
+port budgets are the same in both, and the final revision's sign-off holds its
+pins and outline to the base layout. A chip floorplan therefore takes either
+revision without change. The netlist, parasitics, timing views and GDS differ,
+so a change of revision needs the top to be timed again with the new views.
+Software can tell the revisions apart by ID.REVISION. The cell counts are
+from the trial global route of the frozen outline (run record "Gated netlist,
+balanced tree and outline", section 6), the utilizations from ``make
+check-utilization`` and the flip-flop counts from ``make check-skew`` on the
+global-route databases.
+
+3. Interfaces and timing
 ========================
 
-Every budget counts from the mean arrival of the block's clock at its port
-registers. The block's Liberty view includes its own clock insertion delay, so
-the chip's clock tree is balanced against that view. The budgets that the chip
-side must meet in the functional mode are given in the following table.
+3.1 Budgets
+-----------
 
-.. table:: Interface budgets
+Every budget counts from the mean arrival of the block's clock at its
+registers (SRAMs and clock gates left out). The block's Liberty views include
+its own clock insertion delay, so the chip's clock tree is balanced against
+those views. The budgets that the chip side must meet in the functional mode
+are given in the following table.
 
-   ===========  ================================================  =====  ==============================================
-   Interface    Ports                                             Edge   Budget for the chip side
-   ===========  ================================================  =====  ==============================================
-   Ingress      ``req_valid``, ``req_vertex``, ``req_parent``     west   at the pins at most 445 ps after the edge
-   Ingress      ``req_ready``                                     west   555 ps from the pins to the capture edge
-   Egress       ``out_valid``, ``out_vertex``, ``out_parent``     east   500 ps from the pins to the capture edge
-   Egress       ``out_ready``                                     east   at the pins at most 555 ps after the edge
-   APB          ``psel``, ``penable``, ``pwrite``, ``paddr``,     south  at the pins at most 5 ns after the edge
-                ``pwdata``
-   APB          ``prdata``, ``pready``, ``pslverr``               south  5 ns from the pins to the capture edge
-   Test         ``scan_in``, ``scan_out``, ``scan_en``,           south  half of the 10 ns shift period
-                ``test_mode``
-   ===========  ================================================  =====  ==============================================
+.. table:: Port budgets, functional mode
 
-The minimum input delay is 0 on every input. Ports are driven and loaded as by
-a BUFx2 with 4 fF. Both ready outputs and ``out_valid`` come from flip-flops,
-and no combinational path runs from an input port to an output port. The
-winners of vertex ``v`` always leave on lane ``v mod 4``, and the order between
-lanes is free, so the east side may take each lane on its own. An uncontended
-winner transfers at egress 9 cycles after its request, and every lane can
-transfer in every cycle.
+   =====================================  =====  =====  ============================================
+   Ports                                  Edge   Clock  Budget for the chip side
+   =====================================  =====  =====  ============================================
+   ``req_valid``, ``req_vertex``,         west   clk    at the pins at most 445 ps after the edge
+   ``req_parent``
+   ``req_ready``                          west   clk    555 ps from the pins to the capture edge
+   ``out_valid``, ``out_vertex``,         east   clk    500 ps from the pins to the capture edge
+   ``out_parent``
+   ``out_ready``                          east   clk    at the pins at most 555 ps after the edge
+   ``psel``, ``penable``, ``pwrite``,     south  pclk   at the pins at most 5 ns after the edge
+   ``paddr``, ``pwdata``
+   ``prdata``, ``pready``, ``pslverr``    south  pclk   5 ns from the pins to the capture edge
+   ``scan_in[14:0]``, ``scan_out[14:0]``  south  clk    half the period (555.5 ps)
+   ``scan_in[15]``, ``scan_out[15]``      south  pclk   half the period (5 ns)
+   ``rst_n``, ``scan_en``, ``test_mode``  south  clk    at the pins at most 555.5 ps after the edge
+   ``presetn``                            south  pclk   at the pins at most 5 ns after the edge
+   =====================================  =====  =====  ============================================
 
-3. Clocks and resets
-====================
+In the shift mode every port's budget is half the 10 ns period on its clock.
+``rst_n`` and ``presetn`` are asynchronous, so their budget bounds only the
+route to the first synchronizer stage, and no hold check applies to them.
+``scan_en`` and ``test_mode`` are held constant in both modes (section 9), so
+no path from them is timed. The minimum input delay is 0 on every input, and
+ports are driven and loaded as by a BUFx2 with 4 fF. Both ready outputs and
+``out_valid`` come from flip-flops, and no combinational path runs from an
+input port to an output port. The winners of vertex ``v`` always leave on lane
+``v mod 4``, and the order between lanes is free, so the east side may take
+each lane on its own. An uncontended winner transfers at egress 9 cycles after
+its request, and every lane can transfer in every cycle.
 
-The block has two clocks and two resets, listed in the following table.
+3.2 Budgets as met at global route
+----------------------------------
 
-.. table:: Clocks and resets
+The slack of each port group against its budget was measured with OpenSTA on
+the global-route databases of the frozen outline, one corner a session, with
+the mode's SDC, propagated clocks and global-route parasitics. Setup slack is
+the time that the block leaves beyond the budget, and hold slack the margin
+left when inputs change at the edge and outputs are captured at it (minimum
+delay 0). These figures are estimates and will be replaced by those of
+``signoff run`` with extracted parasitics, which also gives the typical corner.
+The functional mode of the base revision is given in the following table, in
+ps.
 
-   ===========  ==========================================================================
-   Pin          Requirement
-   ===========  ==========================================================================
-   ``clk``      900 MHz core clock. Must run whenever ``pclk`` runs.
-   ``pclk``     100 MHz APB clock, asynchronous to ``clk``.
-   ``rst_n``    Asynchronous, active low, at least 4 ``clk`` cycles.
-   ``presetn``  Asynchronous, active low, at least 4 ``pclk`` cycles with ``clk`` running.
-   ===========  ==========================================================================
+.. table:: Port slack, functional mode, base revision at global route
 
-Both resets are synchronized inside the block. They may be asserted together or
-in either order, and a reset of one domain leaves the other running. Both must
-be applied at power-up, because the core side of the APB handshake has no reset
-of its own and settles from the bridge's. An APB reset alone leaves the core,
-the registers and the parent array as they are. In the functional mode
-``scan_en`` and ``test_mode`` must be tied to 0. In scan shift both are 1 and
-both clocks run at 100 MHz. The 16 chains (15 on ``clk``, one on ``pclk``) run
-from ``scan_in[i]`` to ``scan_out[i]`` and invert at every stage.
+   =======================  ======  ========  ========  =======  =======
+   Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
+   =======================  ======  ========  ========  =======  =======
+   Ingress inputs           445     47.5      330.0     39.4     2.9
+   ``req_ready``            555     312.3     410.2     131.2    71.4
+   Egress outputs           500     134.0     348.7     82.7     37.8
+   ``out_ready``            555     66.1      268.3     79.3     25.9
+   APB inputs               5,000   4,668.8   4,817.8   56.5     18.6
+   APB outputs              5,000   4,785.6   4,883.9   89.9     41.4
+   ``scan_in[14:0]``        555.5   206.3     368.4     2.2      3.0
+   ``scan_out[14:0]``       555.5   265.9     377.3     131.1    63.7
+   ``scan_in[15]``          5,000   4,796.2   4,875.0   53.3     29.4
+   ``scan_out[15]``         5,000   4,733.0   4,829.8   194.8    111.3
+   =======================  ======  ========  ========  =======  =======
 
-4. Start-up
+The functional mode of the final revision is given in the following table, in
+ps.
+
+.. table:: Port slack, functional mode, final revision at global route
+
+   =======================  ======  ========  ========  =======  =======
+   Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
+   =======================  ======  ========  ========  =======  =======
+   Ingress inputs           445     25.5      333.5     62.8     17.0
+   ``req_ready``            555     314.1     414.0     123.6    66.4
+   Egress outputs           500     162.3     354.6     82.4     36.7
+   ``out_ready``            555     33.9      270.5     79.9     26.7
+   APB inputs               5,000   4,643.6   4,800.1   55.7     18.4
+   APB outputs              5,000   4,820.4   4,890.6   87.6     40.3
+   ``scan_in[14:0]``        555.5   206.8     356.2     23.9     17.4
+   ``scan_out[14:0]``       555.5   263.4     373.2     140.3    65.4
+   ``scan_in[15]``          5,000   4,797.0   4,875.8   52.1     28.1
+   ``scan_out[15]``         5,000   4,745.0   4,839.6   184.7    103.6
+   =======================  ======  ========  ========  =======  =======
+
+The worst setup paths of the ingress inputs and of ``out_ready`` end at the
+enables of clock gates, which the tree reaches 100 ps or more before the
+registers. The scan ports in the shift mode are given in the following table.
+They were timed with the ``scan_en`` case removed, because OpenSTA stops the
+clock at every gate whose test enable is held at 1.
+
+.. table:: Scan port slack, shift mode at global route
+
+   ========  ====================  ======  ========  ========  =======  =======
+   Revision  Ports                 Budget  Setup SS  Setup FF  Hold SS  Hold FF
+   ========  ====================  ======  ========  ========  =======  =======
+   Base      ``scan_in[14:0]``     5,000   4,656.6   4,812.7   5.7      7.5
+   Base      ``scan_out[14:0]``    5,000   4,704.5   4,822.1   127.6    59.2
+   Base      ``scan_in[15]``       5,000   4,797.7   4,870.9   58.4     35.8
+   Base      ``scan_out[15]``      5,000   4,731.5   4,833.9   189.7    104.9
+   Final     ``scan_in[14:0]``     5,000   4,656.6   4,801.3   28.3     19.4
+   Final     ``scan_out[14:0]``    5,000   4,702.6   4,817.1   135.9    63.4
+   Final     ``scan_in[15]``       5,000   4,796.8   4,870.4   58.3     35.5
+   Final     ``scan_out[15]``      5,000   4,745.2   4,845.0   178.5    96.3
+   ========  ====================  ======  ========  ========  =======  =======
+
+In the shift mode every other port had at least 4.3 ns of setup slack, and at
+least 7.4 ps (base) and 19.0 ps (final) of hold slack.
+
+4. Clocks
+=========
+
+The block has two clocks, whose requirements are given in the following table.
+
+.. table:: Clocks
+
+   ========  ==================  ==========  =================================
+   Pin       Functional mode     Shift mode  Requirement
+   ========  ==================  ==========  =================================
+   ``clk``   1.111 ns (900 MHz)  10 ns       must run whenever ``pclk`` runs
+   ``pclk``  10 ns (100 MHz)     10 ns       asynchronous to ``clk``
+   ========  ==================  ==========  =================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both
+modes. ``clk`` enters in the south mouth of group 1's channel, second pin from
+the west, and one tree reaches every clock gate, register and SRAM. A delay
+step after the tree brings early branches to the arrival of the registers. The
+SRAM clocks are aimed about 35 ps ahead of the registers on purpose. ``pclk``
+drives the 76 flip-flops of the APB bridge and its reset synchronizer through a
+small tree of its own.
+
+The clock arrivals were measured by ``make check-skew`` on the global-route
+databases of the frozen outline, one mode and corner a session, with placement
+parasitic estimates. Each figure is the late rising arrival at a register's
+clock pin with the SDC's derates, counted from the clock pin of the block. The
+ingress and egress units hold the port registers of ``clk`` (lane buffers,
+``req_ready`` and the egress buffers) together with their other registers, and
+the APB bridge holds those of ``pclk``. The arrivals of ``clk`` are given in
+the following table, in ps.
+
+.. table:: Arrival of ``clk``, ``make check-skew`` at global route
+
+   ========  =====  ======  =====  ===============  ======  ===============  ===============
+   Revision  Mode   Corner  Mean   All registers    Spread  Ingress unit     Egress unit
+   ========  =====  ======  =====  ===============  ======  ===============  ===============
+   Base      func   SS      568.6  553.3 to 585.7   32.4    554.8 to 581.0   560.1 to 582.0
+   Base      func   FF      329.3  318.6 to 342.4   23.8    323.5 to 340.1   327.4 to 338.4
+   Base      shift  SS      568.6  553.3 to 585.7   32.4    554.8 to 581.0   560.1 to 582.0
+   Base      shift  FF      329.3  318.6 to 342.4   23.8    323.5 to 340.1   327.4 to 338.4
+   Final     func   SS      554.7  537.8 to 573.2   35.3    544.8 to 564.5   541.8 to 568.4
+   Final     func   FF      321.8  309.3 to 338.4   29.1    316.5 to 332.4   316.5 to 333.0
+   Final     shift  SS      554.7  537.8 to 573.2   35.3    544.8 to 564.5   541.8 to 568.4
+   Final     shift  FF      321.8  309.3 to 338.4   29.1    316.5 to 332.4   316.5 to 333.0
+   ========  =====  ======  =====  ===============  ======  ===============  ===============
+
+The arrivals of ``pclk`` are given in the following table, in ps.
+
+.. table:: Arrival of ``pclk``, ``make check-skew`` at global route
+
+   ========  =====  ======  =====  ===============  ======  ===============
+   Revision  Mode   Corner  Mean   All registers    Spread  APB bridge
+   ========  =====  ======  =====  ===============  ======  ===============
+   Base      func   SS      190.7  190.1 to 191.3   1.3     190.1 to 191.3
+   Base      func   FF      106.1  105.0 to 111.7   6.6     105.0 to 111.6
+   Base      shift  SS      190.7  190.1 to 191.3   1.3     190.1 to 191.3
+   Base      shift  FF      106.1  105.0 to 111.7   6.6     105.0 to 111.6
+   Final     func   SS      191.6  190.0 to 193.0   3.0     190.0 to 193.0
+   Final     func   FF      106.6  105.0 to 112.0   7.0     105.0 to 111.8
+   Final     shift  SS      191.6  190.0 to 193.0   3.0     190.0 to 193.0
+   Final     shift  FF      106.6  105.0 to 112.0   7.0     105.0 to 111.8
+   ========  =====  ======  =====  ===============  ======  ===============
+
+Both modes use the same tree, and every gate is open in the shift mode, so the
+shift rows equal the functional ones. The registers of the ingress and egress
+units, port registers included, lie within 14 ps of the mean of ``clk`` at the
+slow corner and 12 ps at the fast corner, and those of the APB bridge within 6
+ps of the mean of ``pclk``. The sign-off's ``clocks`` check measures the skew
+of the port registers alone, with extracted parasitics, against a limit of 5%
+of the period.
+
+5. Resets
+=========
+
+The block has two resets, asserted and released asynchronously at the pins.
+Each passes a two-stage synchronizer in its own clock domain, and the logic
+behind it is reset synchronously. Their minimum lengths are given in the
+following table.
+
+.. table:: Resets
+
+   ===========  ===============================  =================================================
+   Pin          Minimum length (low)             Clears
+   ===========  ===============================  =================================================
+   ``rst_n``    4 ``clk`` cycles                 every unit of the core, and the parent array
+                                                 becomes invalid
+   ``presetn``  4 ``pclk`` cycles, with ``clk``  the APB bridge alone, and the registers keep
+                running                          their values
+   ===========  ===============================  =================================================
+
+Both resets must be applied at power-up with both clocks running, because the
+core side of the APB handshake has no reset of its own and settles from the
+bridge's. After that they may be asserted together or in either order, and a
+reset of one domain leaves the other running. ``test_mode`` holds both
+internal resets inactive, so it must be 0 whenever a reset is to take effect.
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour at the pins, counted in rising edges of the reset's own clock, is
+given in the following table. The synchronizer can add one edge at each end
+when the reset pin changes close to an edge.
+
+.. table:: Ports during a reset
+
+   ===========  ==================================  ===========================================
+   Reset        Edges                               Ports
+   ===========  ==================================  ===========================================
+   ``rst_n``    first three after the fall          a transfer can still complete
+   ``rst_n``    fourth after the fall to fifth      ``req_ready`` and ``out_valid`` are 0
+                after the rise
+   ``rst_n``    from the release until a CLEAR has  ``req_ready`` stays 0 (section 7)
+                completed
+   ``presetn``  fourth after the fall to third      ``pready``, ``pslverr`` and ``prdata`` are 0,
+                after the rise                      and no access completes
+   ===========  ==================================  ===========================================
+
+Every update in flight is discarded by a core reset, including winners that
+have not left the egress ports. An APB access that reaches the core while it
+is in reset ends with PSLVERR. After ``presetn`` is released, the bridge starts
+a transfer at the first ``pclk`` edge at which it sees ``psel`` and
+``penable`` high together, so an access that began during or just after the
+reset is performed. An APB reset alone leaves the core, the registers and the
+parent array as they are.
+
+6. Start-up
 ===========
 
 After power-up the block is brought into use in this order:
 
-1. Start ``clk`` and ``pclk``.
+1. Start ``clk`` and ``pclk``, with ``scan_en`` and ``test_mode`` at 0.
 2. Hold ``rst_n`` and ``presetn`` low for their minimum lengths, then release
    them. ``req_ready`` stays 0.
 3. Write VERTEX_BASE with the slice's window, and wait until STATUS.BUSY is 0.
@@ -93,9 +321,10 @@ After power-up the block is brought into use in this order:
 
 A command, CONFIG write or VERTEX_BASE write made while STATUS.BUSY is 1 ends
 with PSLVERR and is not remembered, so software waits for BUSY to fall between
-them.
+them. An APB access takes five ``pclk`` cycles in its access phase while
+``clk`` runs at 900 MHz.
 
-5. Array validity
+7. Array validity
 =================
 
 After every core reset, including one in the middle of a search, the contents
@@ -104,7 +333,7 @@ stays 0 and DRAIN is refused until a CLEAR has completed. Requests offered
 meanwhile wait at the ports. A search that was running when the core was reset
 must be restarted from its CLEAR. An APB reset alone does not affect the array.
 
-6. A search from software
+8. A search from software
 =========================
 
 A search runs as follows:
@@ -129,71 +358,254 @@ In atomic-min mode the same sequence serves connected-components labelling. A
 vertex's winners then leave in the order applied, with strictly decreasing
 labels.
 
-7. Outline and pins
-===================
+9. Scan
+=======
+
+The design is full scan with 16 chains. Chain ``i`` runs from ``scan_in[i]``
+to ``scan_out[i]``. The SRAMs are not in any chain. The chains are stitched by
+location after placement and ordered along the clock tree's branches after it
+is built. The chains of the base revision are listed in the following table.
+
+.. table:: Scan chains, base revision
+
+   ========  =====  ==================  ===========================
+   Chains    Clock  Flip-flops a chain  Data at ``scan_out``
+   ========  =====  ==================  ===========================
+   0 to 14   clk    825                 inverted, odd length
+   15        pclk   76                  true, even length
+   ========  =====  ==================  ===========================
+
+The kit's scan flip-flop has only an inverted output, so every stage inverts,
+and a chain of odd length delivers the complement of what was shifted in. The
+lengths are those of ``make check-scan`` on the placed, gated base database,
+which passed all 16 chains (run record "Own checks on deliberate faults",
+section 2). ``make check-skew`` counts 12,375 flip-flops on ``clk`` in the
+global-route database, which is 15 chains of 825. The final revision has
+12,377 on ``clk``, and its chain lengths will be given by ``make check-scan``
+on its routed database.
+
+The test pins are held as given in the following table in each mode.
+
+.. table:: Test pins by mode
+
+   =============  ==========  ======  ==========================================
+   Pin            Functional  Shift   Effect of 1
+   =============  ==========  ======  ==========================================
+   ``scan_en``    0           1       selects the scan inputs of every flip-flop
+                                      and opens every clock gate
+   ``test_mode``  0           1       holds both internal resets inactive
+   =============  ==========  ======  ==========================================
+
+In the shift mode both clocks run at 100 MHz. Only the functional and shift
+modes are timed, so a capture cycle is not covered by the block's constraints.
+Each ``scan_in`` and ``scan_out`` pin has a BUFx2 of its own beside it, placed
+when the chains are stitched, so that no port meets a flip-flop directly.
+``scan_en`` and ``test_mode`` reach their loads through the buffer trees that
+the flow builds.
+
+10. Outline, pins and blockages
+===============================
 
 The outline is a rectangle, wider east-west than north-south. It was fixed at
-RTL freeze, and the outline, the pin positions and the pin order never change
-after that. Both revisions use the same outline and pins. The figures are given
-in the following table.
+RTL freeze on the clock-gated netlist, and the outline, the pin positions and
+the pin order never change after that. It replaces the first outline (die
+269.082 x 158.760 um), which was derived before the clock gating. Both
+revisions use the same outline and pins. The figures are given in the
+following table.
 
 .. table:: Outline and pins
 
-   ============  ======================  ===================================================
-   Item          Figure                  Remark
-   ============  ======================  ===================================================
-   Core          264.762 x 154.440 um    51.5% starting utilization of the base revision
-   Outline       269.082 x 158.760 um    42,720 um2, core plus 2.16 um on every side
-   West edge     528 pins on M4          ingress lanes 0 to 7, north to south
-   East edge     264 pins on M4          egress lanes 0 to 3, north to south
-   South edge    119 pins on M5          clocks, resets, APB and scan
+   ============  ========================  =================================================
+   Item          Figure                    Remark
+   ============  ========================  =================================================
+   Die           268.974 x 148.230 um      39,870 um2
+   Core          264.654 x 143.910 um      from (2.160, 2.160) to (266.814, 146.070)
+   West edge     528 pins on M4            ingress lanes 0 to 7, north to south
+   East edge     264 pins on M4            egress lanes 0 to 3, north to south
+   South edge    119 pins on M5            clocks, resets, APB and scan
    North edge    no pins
-   Supply pins   M8 and M9 straps        VDD and VSS across the whole block
-   ============  ======================  ===================================================
+   Supply pins   M8 and M9 straps          VDD and VSS, section 11
+   ============  ========================  =================================================
 
-The clock, reset and APB pins stand together in one channel mouth near the
-middle of the south edge, with ``rst_n`` and ``clk`` at its west end. The scan
-inputs stand at the south-west corner and the scan outputs at the south-east
-corner. The exact pin order and positions are given in the Chudleigh-PAU design
-plan, section 6.4. Signals
-use M1 to M7 inside the block, and the chip routes no signal over it. The
-block's static drop is held to 3% on each rail below its supply pins. The
-chip's drop above those pins adds to it, so the chip's own drop budget must
-leave room for these 3%.
+Signal pins are 0.2 um long and 0.024 um wide, drawn from the die edge inward.
+The clock, reset and APB pins stand in the south mouth of group 1's channel,
+with a free track pair on each side of ``clk`` and ``pclk``. ``scan_en``,
+``test_mode`` and ``scan_in`` stand at the south end of the west strip, and
+``scan_out`` at the south end of the east strip. Each ingress lane's 66 pins
+run from north to south as ``req_valid[i]``, ``req_ready[i]``,
+``req_vertex[32i]`` up to ``req_vertex[32i+31]``, then ``req_parent[32i]`` up
+to ``req_parent[32i+31]``. Each egress lane follows the same pattern. The
+following table gives every run of evenly spaced pins, in die coordinates. It
+is generated from the base layout by ``make pin-table``.
 
-8. Hand-off views
-=================
+.. include:: pin_positions.rst
 
-``make views`` builds the hand-off views of both revisions from the routed
-databases, into ``build/views/pau`` (base) and ``build/views/pau_final``
-(final). The views are listed in the following table.
+The blockages are given in the following table. The chip routes no signal over
+the block on any layer.
+
+.. table:: Blockages
+
+   =========  ====================================  ==============================================
+   Layers     Area                                  Cause
+   =========  ====================================  ==============================================
+   M1 to M9   the whole outline                     abstract of the block, signals on M1 to M7 and
+                                                    supply straps on M8 and M9
+   M1 to M4   each SRAM, 16.72 x 42.00 um           the macro's own obstruction
+   placement  2.0 um beside each SRAM's east and    row cuts of ``flow/tapcell.tcl``, so that the
+              west edges, 1.08 um beside its        SRAM pins have room for their buffers and
+              north and south edges                 routes
+   =========  ====================================  ==============================================
+
+The SRAMs stand in two rows of eight, flush with the south core edge and 0.006
+um below the north core edge. In die coordinates the south row spans y = 2.160
+to 44.160 um and the north row y = 104.064 to 146.064 um. Both rows use the x
+positions of the Chudleigh-PAU design plan, section 6.2, shifted by the 2.160
+um margin. The west macro of each group is mirrored (MY) with its pins east,
+and the east macro stands in R0 with its pins west. Inside the
+block M5 to M7 also cross the SRAMs. The abstract of the first outline stopped
+its obstructions 2.1 um below the north die edge, because that edge has no
+pins, so the chip should treat the whole outline as blocked whatever the
+abstract draws.
+
+11. Power grid
+==============
+
+The grid has followpin rails on M1 and M2, straps on M5, M6 and M7, and a mesh
+on M8 and M9 that forms the block's supply pins. The M5 straps also cross the
+SRAMs and drop onto their M4 supply rails. The straps of ``flow/pdn.tcl`` are
+given in the following table. Each pitch holds one VDD and one VSS strap.
+
+.. table:: Power straps
+
+   =====  ==========  ========  ========  =======  ===================================
+   Layer  Direction   Width     Spacing   Pitch    Purpose
+   =====  ==========  ========  ========  =======  ===================================
+   M1     rows        0.018 um  none      0.54 um  followpin rails
+   M2     rows        0.018 um  none      0.54 um  followpin rails
+   M5     vertical    0.120 um  0.072 um  5.4 um   M2 to M6, and onto the SRAM rails
+   M6     horizontal  0.288 um  0.096 um  5.4 um   M5 to M7
+   M7     vertical    0.544 um  0.128 um  10.8 um  M6 to M8
+   M8     horizontal  1.600 um  0.400 um  21.6 um  supply pins
+   M9     vertical    1.600 um  0.400 um  21.6 um  supply pins
+   =====  ==========  ========  ========  =======  ===================================
+
+The supply pins of the global-route databases of both revisions are given in
+the following table. The M9 straps run over the whole core height and the M8
+straps over the whole core width, so the chip can connect from above at any
+crossing.
+
+.. table:: Supply pins
+
+   ====  ===================  ========================================
+   Net   Shapes               First strap
+   ====  ===================  ========================================
+   VDD   13 on M9, 7 on M8    M9 at x = 5.360 um, M8 at y = 5.360 um
+   VSS   13 on M9, 7 on M8    M9 at x = 3.360 um, M8 at y = 3.360 um
+   ====  ===================  ========================================
+
+The specification's limit on static drop is 3% on each rail below the block's
+supply pins, which is 21 mV at the typical corner (0.7 V) where the drop is
+analysed, with each SRAM taken at 3 mW. The chip's drop above those pins adds
+to the block's, so the chip's own budget must leave room for these 3%. The
+measured figures are given in the following table. They come from ``signoff
+run`` on the routed layouts of the first outline (run record "Detailed
+routing, ECO and first sign-off", section 7), which had a core of 264.762 x
+154.440 um and the same strap pattern. They will be replaced by the sign-off of
+the frozen outline.
+
+.. table:: Static drop and power
+
+   ========================================  =====================  =====================
+   Item                                      Base                   Final
+   ========================================  =====================  =====================
+   Limit per rail                            3% (21 mV)             3% (21 mV)
+   VDD drop, measured at sign-off,           1.21% (8.46 mV)        1.21% (8.44 mV)
+   first outline
+   VSS drop, measured at sign-off,           0.77% (5.41 mV)        0.94% (6.60 mV)
+   first outline
+   Power, bench workload at TT,              116.9 mW               117.5 mW
+   first outline
+   Of which SRAMs                            82.3 mW                82.3 mW
+   ========================================  =====================  =====================
+
+The power was taken from the activity of the testbench's sustained workload
+(simulated without cell delays, so glitch power is left out). The same current
+flows in both rails. The worst drop on VDD lay at the SRAM of bank 8 in both
+revisions.
+
+12. Hand-off views
+==================
+
+``make views REV=base`` and ``make views REV=final`` build the hand-off views
+from the routed databases, into ``build/views/pau`` and
+``build/views/pau_final``. The views are listed in the following table.
 
 .. table:: Hand-off views
 
    ========  ======================================  ==============================================
    View      File                                    Content
    ========  ======================================  ==============================================
-   GDS       ``pau.gds``                             Layout, with the kit's cells and SRAMs merged
-   LEF       ``pau.lef``                             Abstract, pins, M1 to M7 obstructed
+   GDS       ``pau.gds``                             Layout with the kit's cells, and the SRAMs as
+                                                     empty cells named ``fakeram_256x64``
+   LEF       ``pau.lef``                             Abstract with the signal and supply pins, every
+                                                     layer obstructed
    DEF       ``pau.def``                             Placed and routed layout
-   Liberty   ``pau_slow.lib``, ``pau_fast.lib``      Timing model at each corner, one corner a run
-   Netlist   ``pau.v``                               Final netlist with scan, SRAMs as instances
-   SPEF      ``pau.spef``                            Extracted parasitics
+   Liberty   ``pau_slow.lib``, ``pau_fast.lib``      Timing model at the SS and FF corners
+   Netlist   ``pau.v``                               Netlist with scan, SRAMs as instances
+   SPEF      ``pau.spef``                            Extracted parasitics, one corner
    SDC       ``pau_func.sdc``, ``pau_shift.sdc``     Constraints of the two modes
    ========  ======================================  ==============================================
 
-The timing models are written without the SDC's port driver, so that a top
-does not count it twice.
+The Liberty models are written by OpenSTA from the routed database, its SPEF
+and the functional SDC, with propagated clocks. Their arcs hold no derate and
+no port driver. The top therefore applies its own OCV to the model instance, at
+least the block's 5% on cells and nets, and drives the pins with its own cells.
 
-The SRAM's Liberty view is typical only and is derated by 10% at the other
-corners, so every figure that passes through a macro rests on that estimate.
+``make check-views REV=base`` (or ``final``) reads the views back in six
+sessions: the LEF against the DEF, the shift SDC on the netlist, and for each
+corner the netlist with the SPEF and the functional SDC, then that corner's
+Liberty model as one instance in a small top. Its Liberty check compares each
+port's required and arrival times with the block's own. On the views of the
+first outline it found the following (run record "Own checks on deliberate
+faults", section 5), which the top must allow for until the views of the frozen
+outline pass:
 
-9. Status
-=========
+- Against the block timed with its derates, the model was optimistic by up to
+  35 ps of setup and 24 ps of hold at the slow corner.
+- The model has one clock-to-output table per output, so its early arrival
+  differed by up to 130 ps from the block's own. Hold at the chip's registers
+  behind the block's outputs should be checked with the netlist and SPEF.
+- The model counts the clock insertion delay into the setup arcs of ``rst_n``
+  and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
+  asynchronous and must be timed at the top by their route to the pins only.
 
-Neither revision is signed off. Both are routed to GDS in the frozen outline
-with identical pins, and both have been through ``signoff run``. The figures,
-the failing items and the open work are listed in the README and in the run
-record "Detailed routing, ECO and first sign-off", and every failing item
-stands in ``signoff/pending`` with its figure. The final revision also awaits
-the graph-software customer's approval of its tie rule.
+The views in ``build/views/pau`` are those of the first outline and must not be
+used. The views of the frozen outline will be made once both revisions are
+routed, and checked by ``make check-views``.
+
+13. Estimates
+=============
+
+The following parts of these notes rest on estimates and will change with
+sign-off or with the real memory:
+
+- The SRAM's Liberty view (``fakeram_256x64``) is typical only. It is used at
+  the slow and fast corners with a 10% derate, so every figure that passes
+  through a macro (SRAM clock to output, the bank loop, hold at the SRAM inputs,
+  the SRAM clock lead) is an estimate.
+- The SRAM is the kit's fakeram abstract, 16.72 x 42.00 um with its pins on M4
+  along one edge, M1 to M4 obstructed and M4 supply rails. It has no layout,
+  DRC and LVS take it as a black box, and its power is the specification's
+  3 mW. The chip must merge the real memory's layout into the empty cells and
+  confirm that its size, pins and obstructions match the abstract.
+- Port slack (section 3.2) rests on global-route parasitics, and clock arrival
+  (section 4) on placement estimates. Both will be measured again on the routed
+  layouts with extracted parasitics, by ``signoff run`` (which adds the typical
+  corner) and by ``make check-skew`` with ``SPEF=``.
+- Static drop and power (section 11) are those of the first outline, and the
+  power of the SRAMs is what Liberty and the specification's 3 mW state.
+- The chain lengths of the final revision await ``make check-scan`` on its
+  routed database.
+
+Neither revision is signed off. Both stand at global route in the frozen
+outline, and the sign-off of their routed layouts is still to be run.

@@ -628,20 +628,20 @@ are listed in the following table.
    =====  ==========  ========  =========  ======================================
    M1     rows        0.018 um  0.54 um    followpin rails
    M2     rows        0.018 um  0.54 um    followpin rails
-   M5     vertical    0.12 um   2.16 um    rails to M6, and over the macros
-   M6     horizontal  0.288 um  4.32 um    M5 to M7
+   M5     vertical    0.12 um   5.4 um     rails to M6, and over the macros
+   M6     horizontal  0.288 um  5.4 um     M5 to M7
    M7     vertical    0.544 um  10.8 um    M6 to M8
    M8     horizontal  1.6 um    21.6 um    block supply pins
    M9     vertical    1.6 um    21.6 um    block supply pins
    =====  ==========  ========  =========  ======================================
 
-Each pitch holds one VDD and one VSS strap. The straps take about 14% of M5,
-16% of M6 and 11% of M7 from signal routing. The specification's limit on
+Each pitch holds one VDD and one VSS strap. The straps take about 4% of M5,
+11% of M6 and 10% of M7 from signal routing. The specification's limit on
 static drop is 3% on each rail, which is 21 mV at the typical corner (0.7 V)
 where the drop is analysed. The 16 macros, at 3 mW each, draw about 69 mA a
 rail. The logic's current is to be measured from the bench's workload activity
-at the first power run. Each macro's 4.3 mA spreads over about eight M5 straps,
-each fed from M6 every 4.32 um, so the drop along the straps over a macro is
+at the first power run. Each macro's 4.3 mA spreads over about three M5 straps,
+each fed from M6 every 5.4 um, so the drop along the straps over a macro is
 well under 1 mV. The drop below the block's supply pins is to be measured by
 the power-grid run. The chip adds its own drop above those pins, and the two
 add up.

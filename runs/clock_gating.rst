@@ -138,10 +138,64 @@ figures of the electrical check before routing are in section 6.
 Each scan port now has a BUFx2 beside its pin, inserted when the chains are
 stitched, so no port meets a flip-flop.
 
-6. Global route
-===============
+6. Clock tree and global route in the frozen outline
+===================================================
 
-RESULTS_GRT
+Both revisions were then taken through the clock tree and global route in the
+outline of section 11.1 of the plan, with the setup margin of 30 ps and repair
+on the worst tenth of the endpoints under it (``flow/config.mk``). A first
+global route of the base with repair over all 699 endpoints under the margin
+stalled for more than ten minutes at +2.6 ps on port paths and was stopped.
+The flow's figures are given in the following table, with placement
+parasitics after the tree and global-route parasitics after global route.
+
+.. table:: Clock tree and global route, frozen outline
+
+   ====================================  ==============  ==============
+   Figure                                Base            Final
+   ====================================  ==============  ==============
+   Setup after the tree, before repair   -19.8 ps        -25.2 ps
+   Setup after the tree                  +33.9 ps        +50.0 ps
+   Hold after the tree                   -4.2 ps         +9.5 ps
+   Hold buffers after the tree           7,982           7,384
+   Setup at global route, before repair  -146.4 ps       .
+   Setup at global route                 +35.3 ps        +30.8 ps
+   Hold at global route                  +15.0 ps        +15.0 ps
+   Hold buffers added at global route    1,084           1,233
+   Global-route usage, overflow          22.78 %, 0      22.99 %, 0
+   Cells, cell area after global route   65,590          70,332
+                                         10,202.9 um2    10,777.8 um2
+   SLVT share (make check-slvt)          9.2 %           9.3 %
+   ====================================  ==============  ==============
+
+The worst paths at global route before repair ran from the crossbar's grant
+logic into ``u_crossbar.bank_parent`` and ``bank_row``, the sixteen 41-bit
+selects, which repair brought to the margin with 78 buffers and 131 resized
+cells in the base. ``make count-hold`` on the global-route databases:
+
+.. code-block:: text
+
+   base:  sram_hold_buffers: by cause: 123 at SRAM inputs, 1419 on scan paths, 7345 on functional paths
+   final: sram_hold_buffers: by cause: 156 at SRAM inputs, 1393 on scan paths, 6985 on functional paths
+
+Slew, capacitance and fanout before routing were read in both modes with
+placement parasitics on the global-route databases
+(``report_check_types -max_slew -max_capacitance -max_fanout -violators``,
+both corners loaded). There was no capacitance or fanout violation. One pin in
+the base and two in the final were over the 320 ps slew limit in both modes,
+against 341 pins in the first layout:
+
+.. code-block:: text
+
+   base:  scan_out[14]_buffer/A                      320.00  337.48  -17.48 (VIOLATED)
+   final: u_compact.winner_credit[4]$_SDFF_PP0_/SI   320.00  360.24  -40.24 (VIOLATED)
+   final: scan_out[14]_buffer/A                      320.00  337.60  -17.60 (VIOLATED)
+
+Both are scan connections that the clock-tree order made long: the last
+flip-flop of chain 14 sits far from its port buffer, and one scan input of the
+compaction unit is reached across the band. The flow's repair at global route
+reads global-route parasitics and did not report them. They are left to the
+ECO on the routed database, which repairs slew with extracted parasitics.
 
 7. Open
 =======
