@@ -255,7 +255,13 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory REV=base check-slvt ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
     "$(MAKE) --no-print-directory REV=final check-slvt ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb" \
     "$(MAKE) --no-print-directory REV=base count-hold ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
-    "$(MAKE) --no-print-directory REV=final count-hold ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb"
+    "$(MAKE) --no-print-directory REV=final count-hold ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=base check-gating ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=final check-gating ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb" \
+    "$(MAKE) --no-print-directory REV=base check-skew ODB=$(CURDIR)/build/base/results/asap7/pau/base/6_final.odb SPEF=$(CURDIR)/build/base/results/asap7/pau/base/6_final.spef" \
+    "$(MAKE) --no-print-directory REV=final check-skew ODB=$(CURDIR)/build/final/results/asap7/pau/final/6_final.odb SPEF=$(CURDIR)/build/final/results/asap7/pau/final/6_final.spef" \
+    "$(MAKE) --no-print-directory REV=base check-views" \
+    "$(MAKE) --no-print-directory REV=final check-views"
 
 signoff:
 	$(MAKE) --no-print-directory REV=base views

@@ -28,6 +28,15 @@ without the 16 SRAMs (11,235.8 um2).
    route-c6c87b3         base      sign-off     -75.7   -756     -20.9      .         0      10,939      route.rst
    eco-trial             base      ECO route    .       .        .          .         .      .           route.rst
    route-c460aae         final     sign-off     -40.9   -113     +3.1       .         0      11,534      route.rst
+   gate-enable-only      base      synthesis    .       .        .          .         .      .           clock_gating.rst
+   gate-legalized        base      synthesis    .       .        .          .         .      8,380       clock_gating.rst
+   cts-icgx2             base      clock tree   -129.1  .        -145.9     .         .      .           clock_gating.rst
+   cts-unordered         base      clock tree   -57.7   .        -65.5      .         .      .           clock_gating.rst
+   grt-all-endpoints     base      global rt.   +2.6    .        .          0         .      .           clock_gating.rst
+   cts-0c6dc40           base      clock tree   +33.9   .        -4.2       .         .      10,093      clock_gating.rst
+   cts-0c6dc40           final     clock tree   +50.0   .        +9.5       .         .      10,664      clock_gating.rst
+   grt-0c6dc40           base      global rt.   +35.3   .        +15.0      0         .      10,203      clock_gating.rst
+   grt-0c6dc40           final     global rt.   +30.8   .        +15.0      0         .      10,778      clock_gating.rst
    ====================  ========  ===========  ======  =======  =========  ========  =====  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -37,7 +46,14 @@ global-route areas are taken after global route. Sign-off rows give the
 worst slack over the corners and modes of ``signoff run``, with extracted
 parasitics, the router markers that its ``routing`` check found, and its own
 cell area. The base ECO stopped in detailed routing (DRT-1231) and produced
-no database.
+no database. From the gated netlist on, the runs named by a commit were made
+in the frozen outline. ``gate-enable-only`` gated only registers whose enable
+has priority over their reset (218 gates) and was superseded.
+``cts-icgx2`` and ``cts-unordered`` are the first gated clock trees, with the
+bank gate an ICGx2 and with chains stitched by location; both were stopped in
+hold repair. ``grt-all-endpoints`` repaired every endpoint under the 30 ps
+margin and was stopped when it stalled; its figure is the worst slack it had
+reached.
 
 The records are listed below.
 
@@ -50,6 +66,9 @@ The records are listed below.
   route.
 - ``route.rst``: the final revision's clock tree and global route, detailed
   routing, the first sign-off of both revisions and the ECO trials.
+- ``clock_gating.rst``: clock gating throughout, the balanced tree, the scan
+  order, the second outline, and the clock tree and global route of both
+  revisions in it.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 
