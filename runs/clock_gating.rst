@@ -40,7 +40,7 @@ that to 307 gates. The scan swap joins every gate's test enable to
    Flip-flops behind a gate                     8,368        11,215
    Flip-flops loading every cycle               865          929
    Enable multiplexers without a listed reason  2,962        0
-   Power, bench workload (mW)                   116.9        see section 7
+   Power, bench workload (mW)                   116.9        not measured
    ===========================================  ===========  ===========
 
 The ungated column of the gating figures is ``make check-gating`` on the first
@@ -197,7 +197,59 @@ compaction unit is reached across the band. The flow's repair at global route
 reads global-route parasitics and did not report them. They are left to the
 ECO on the routed database, which repairs slew with extracted parasitics.
 
-7. Open
+7. Detailed routing of the base revision
+========================================
+
+The base revision's global-route database was routed on eight threads. The
+router converged far more slowly than in the first outline, and the run was
+stopped after three passes, when it was clear that it would not end within
+the session:
+
+.. table:: Router violations after each pass, base
+
+   ======  ======================  ============================
+   Pass    First outline           Frozen outline
+   ======  ======================  ============================
+   0       39,677 (21 min)         48,641 (45 min)
+   1       11,213 (26 min)         21,582 (65 min)
+   2       converging              20,479 (47 min)
+   ======  ======================  ============================
+
+Most markers after the third pass are on M2 to M4, where cells' pins are
+reached:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   1851     90    890     20    648     14    114
+   eolKeepOut           0   5748      0   1925      0   2384      0    459
+   EOL                  0   1423      0    590      0    455      0     94
+   Metal Spacing       24    560      0   1357      0    354      0     90
+
+Global route had no overflow, but its hottest tiles, in the band over the
+crossbar's select logic between x = 70 and 105 um, read 74.4 % against 67.1 %
+in the first outline (``make congestion``). The placement is lopsided: in the
+band between y = 63 and 87 um the cells cover 41 % of the area at x = 70 to
+105 um and 52 % at x = 20 to 55 um, with 16 to 17 pins a square micron, but 6 %
+at x = 200 to 245 um. The crossbar's 13,900 cells stand between the ingress
+pins and the banks and the placer packs them to its target density of 0.62 in
+a band that is now 10.5 um lower.
+
+A placement at a target density of 0.55 (work folder of its own, four threads)
+spread the same regions to 37 % and 46 % with 15 and 14 pins a square micron,
+and the east of the band to 11 %, close to the first outline's 39 % and 52 %.
+After the tree it read +40.5 ps of setup and +8.2 ps of hold with 7,961 hold
+buffers, and global route had no overflow at 24.33 % usage. Its timing repair
+at global route and its detailed routing had not ended when this record was
+written, so the setting is not yet in ``flow/config.mk``.
+
+8. Open
 =======
 
-OPEN_ITEMS
+- No layout of the frozen outline is routed, so no sign-off item has been run
+  on one. The first outline's misses stay in ``signoff/pending`` with what was
+  done about each.
+- Hold buffers stay near 8,900 (base) and 8,500 (final) against the aim of
+  2,500, for the cause given in section 3.
+- The power of the bench workload on the gated netlist is not measured, since
+  sign-off's power item needs the routed layout.

@@ -23,6 +23,8 @@ set ungated_reasons {
      "event counters, which add the cycle's events in every cycle"}
     {u_regs/*_sticky*
      "sticky status bits, set by events and cleared by a read, formed in every cycle"}
+    {u_regs/min_mode_pending*
+     "pending mode change of the final revision, a single flip-flop under an enable of its own"}
     {u_sweeper.*
      "command state machine, next state formed in every cycle, enables of single flip-flops"}
     {u_apb_bridge.bridge_request*

@@ -13,78 +13,87 @@ block is built flat in ASAP7 for 900 MHz at the slow corner, in two revisions
 that share one outline and one pin list: `base`, and `final`, which adds an
 atomic-min mode by the patch `eco/pau_final.patch`.
 
-![Routed base revision](runs/pau_base_routed.png)
+![Placed base revision](runs/pau_base_placed.png)
 
-The routed base revision (cells and macros; wires not drawn): the macros in
-two rows of mirrored pairs, ingress on the west edge, egress on the east edge.
+The base revision placed in its first outline (cells and macros): the macros
+in two rows of mirrored pairs, ingress on the west edge, egress on the east
+edge. The frozen outline keeps the arrangement with a band 10.5 um lower.
 
 ## Status
 
-The design is **not signed off**. Both revisions are routed to GDS in the
-frozen outline with identical pins, and `signoff run` has been made on both in
-both modes (`func`, `shift`) at every corner. Each revision fails two groups,
-`slack` (setup in both, hold on one scan input in the base) and `electrical`
-(slew on one constant net, unbuffered scan ports), and passes the other 25 to
-27, among them `drc`, `routing`, `lvs`, `equiv`, `gatesim`, `crossings`, `ir`,
-`power` and, for the final revision, `frozen`. Every failing item stands in
-`signoff/pending` with its figure. The causes and the ECO that is to fix them
-are in runs/route.rst.
+The design is **not signed off**. The first pass routed both revisions to GDS
+in a first outline and ran `signoff run` on them (runs/route.rst). Its misses
+(setup on one detoured crossbar net, slew on the inverted `test_mode`,
+unbuffered scan ports) and the missing clock gating outside the banks led to
+netlist changes: clock gating throughout, register copies in the crossbar,
+the reset synchronizers kept whole, buffered scan ports, a balanced clock tree
+and chains ordered by clock branch. The outline was then derived again from
+the gated netlist and frozen. Both revisions have reached global route in the
+frozen outline with no overflow, setup above the 30 ps repair margin and hold
+at the 15 ps margin (runs/clock_gating.rst). Neither has been routed or signed
+off in it yet: the base revision's detailed routing converged far more slowly
+than in the first outline and was stopped after three passes with 20,479
+markers, and the final revision's routing waited for it, because one routing
+run takes about 30 GB.
 
-The RTL and the outline are frozen. The outline is a core of 264.762 x
-154.440 um in a die of 269.082 x 158.760 um (42,720 um2), sized so that the
-base scan-inserted netlist starts at 51.5% (Chudleigh-PAU design plan,
-sections 6.2, 6.4 and 11.1). After the freeze, an RTL change needs a reason
-from a report, a review or a failing test, and the outline and pins never
-change.
+The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
+a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
+sized so that the base scan-inserted netlist starts at 51.5% (Chudleigh-PAU
+design plan, sections 6.2, 6.4 and 11.1). It replaced a first outline that had
+been sized on a netlist without clock gating outside the banks. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test, and
+the outline and pins never change.
 
 ## Targets and results
 
-Each figure names the run that made it. "Sign-off" is `signoff run` on the
-routed database of this pass (runs/route.rst).
+Each figure names the run that made it and the commit of the layout.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | -75.7 ps (40 endpoints) | -40.9 ps (7 endpoints) | sign-off |
-| Hold slack, all corners | >= 0 | -20.9 ps (2 endpoints, `scan_in[13]`) | +3.1 ps | sign-off |
-| Slew, every pin | <= 320 ps | 341 pins over, worst 1.21 ns | 236 pins over, worst 1.43 ns | sign-off |
-| Routing, DRC, LVS (metal traced), equivalence, gate-level simulation | clean | pass | pass | sign-off |
-| Static IR drop per rail | <= 3 % | 1.21 % | 1.21 % | sign-off |
-| Power on the bench workload | reported | 116.9 mW (82.3 mW in the SRAMs) | 117.5 mW (82.3 mW in the SRAMs) | sign-off |
-| Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload |
-| Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency |
-| Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 53.21 % | make check-utilization |
-| SLVT share of cells | <= 25 % | 11.0 % | 13.5 % | make check-slvt, routed databases |
-| Hold buffers at the SRAM inputs (review R8) | budget about 4,700 | 90 (9,066 in all) | 48 (8,455 in all) | make count-hold, routed databases |
-| Pin positions, base against final | identical | | identical to base, 913 pins and the die (routed databases) | make check-pins |
-| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan, routed databases |
-| No unknown control output after each reset | none | pass | pass | make check-reset |
-| Cells (plan estimate) | about 47,000 | 68,216 synthesized | 75,873 synthesized | sign-off |
-| SIGNOFF PASS | required | FAIL | FAIL | sign-off |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +35.3 ps | +30.8 ps | global route, flow's own timing, 0c6dc40 |
+| Hold slack, fast corner | >= 0 | +15.0 ps | +15.0 ps | global route, flow's own timing, 0c6dc40 |
+| Global-route overflow | 0 | 0 (22.78 % usage) | 0 (22.99 % usage) | global route, 0c6dc40 |
+| Slew, capacitance, fanout before routing, both modes | no pin over | 1 pin over slew (337 ps) | 2 pins over slew (worst 360 ps) | report_check_types, global-route databases, placement parasitics |
+| Static IR drop per rail | <= 3 % | 1.21 % (first outline) | 1.21 % (first outline) | sign-off, runs/route.rst |
+| Power on the bench workload | reported | 116.9 mW (first outline, ungated) | 117.5 mW (first outline, ungated) | sign-off, runs/route.rst |
+| Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
+| Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
+| Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
+| SLVT share of cells | <= 25 % | 9.2 % | 9.3 % | make check-slvt, global-route databases |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 32.4 ps | 35.3 ps | make check-skew, clock-tree and global-route databases |
+| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | not run | make check-gating, placed base |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,887 (123) | 8,534 (156) | make count-hold, global-route databases |
+| Scan shift through all 16 chains | every chain | 16 of 16, every gate's enable held low | not run | make check-scan, placed base |
+| No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
+| Pin positions, base against final | identical | | not run in the frozen outline | make check-pins |
+| Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
+| SIGNOFF PASS | required | not run in the frozen outline | not run in the frozen outline | signoff run |
 
 ## What is open
 
-- **Setup.** Global route estimated +0.45 ps (base) and +5.9 ps (final), and
-  extraction of the routed layout read -75.7 ps on ingress-to-crossbar paths
-  through a heavily loaded buffer whose routed wire detoured. The scripted ECO
-  in the finish stage (`flow/hooks/pre_final_report.tcl`, `PAU_ECO=1`) repairs
-  these with extracted parasitics. In its first trial on the base revision it
-  reached +15.9 ps before routing, but its detailed routing stopped on
-  DRT-1231, so it is off by default and no layout of this pass has it.
-- **Slew.** The inverted `test_mode` drives the reset gates of every unit
-  from one INVx1. Both modes hold `test_mode` constant, so the flow never
-  repaired the net. The ECO repairs it with the case analysis released.
-- **Scan ports.** Nine scan ports meet a flip-flop without a buffer, because
-  the chains are stitched after the flow buffers the ports. The ECO buffers
-  them, which also mends the hold miss on `scan_in[13]`.
-- **Clock gating outside the banks.** The specification asks for clock gating
-  throughout. Only the 16 banks are gated. About 10,000 of the 12,200
-  flip-flops hold their value through an enable multiplexer, which costs area
-  and power and is the main reason the netlist is 45% above the plan's
-  estimate. Gating them in synthesis changes no RTL.
-- **Memory of detailed routing.** The router peaks at 31.6 GB on this design,
-  so only one routing run fits on a 48 GB machine at a time.
-- The clock-path slew is not limited in the SDC, so the project has no clock
-  slew script of its own; the sign-off `slew` item covers every pin.
+- **Routing in the frozen outline.** The base revision's detailed routing
+  left 48,641, 21,582 and 20,479 markers after its first three passes (45 to
+  65 minutes each), against 39,677 and 11,213 after the first two in the first
+  outline, and was stopped. The markers are mostly on M2 to M4 at cells' pins.
+  The placement packs the crossbar's select logic into the west half of the
+  band, which is now 10.5 um lower: 41 % to 52 % cell cover there and 6 % in
+  the east of the band, and global route's hottest tiles at 74 % against 67 %.
+  The outline is frozen, so the crossbar is to be spread in placement: a trial
+  at a target density of 0.55 instead of 0.62 brought those regions to 37 %,
+  46 % and 11 % (runs/clock_gating.rst, section 7). No layout of the frozen
+  outline exists yet, so none of the sign-off items has been run on it, and
+  `signoff/pending` holds the first outline's misses with what was done about
+  each.
+- **Hold buffers.** 8,887 (base) and 8,534 (final) at global route, against
+  the aim of 2,500. Most sit on transfers without logic between registers on
+  branches that part near the root, where the 5 % derates on about 280 ps of
+  uncommon clock path at the fast corner take about 28 ps (runs/clock_gating.rst).
+  A shorter tree would cut them. Scan paths take 1,419 and the SRAM inputs 123.
+- **The final revision** is at global route only. Its gating, scan, pin and
+  view checks wait for its layout.
+- **Hand-off views** of the frozen outline are not built. The views in
+  `build/views` are of the first outline, and `make check-views` fails on them
+  by up to 35 ps on port arcs.
 
 ## Verification
 
@@ -96,46 +105,54 @@ that CONFIG is unmapped). The ordering rules were model-checked in Murphi
 before the bank was written (`make model`), and each counterexample of a
 seeded fault is a directed case in the testbench.
 
-The figures below come from the sign-off runs of this pass.
+The figures below come from the CI run of the freeze commit 0c6dc40 (`make test`).
 
 | Check | Result |
 |---|---|
-| Testbench, base and final | all twelve runs pass |
-| Line and branch coverage | 99.6 % and 99.5 % (the sweeper's `default:` arm is not reached) |
-| Mutants, all modules | 29 of 30 caught |
-| Mutants, control logic | 18 of 20 caught |
-| Equivalence, RTL to routed netlist | pass, with `scan_en` at 0 |
-| Gate-level simulation of the routed netlist | pass |
-
-Three mutants survive, and none can be seen at the ports within the
-specification:
-
-- a bank's `merge` register without its reset shows only under a core reset
-  shorter than two cycles, and the specification's minimum is four;
-- `apply_now` also pulsing during a DRAIN copies a pending VERTEX_BASE that
-  always equals the live one at that point;
-- the APB bridge's request flip-flop without its later reset shows only when
-  `clk` is slower than `pclk`.
+| Testbench, base | all 16 items pass |
+| Coverage | 3 of 3 items pass |
+| Mutants | 2 of 2 items pass, with 5 survivors listed below |
+| Flow to global placement, flow checks, early sign-off, floorplan check | pass |
 
 The project's own checks, each seen failing on a bad input (runs/own_checks.rst):
 
 | Target | Checks |
 |---|---|
-| `make check-scan ODB=...` | traces and shifts all 16 chains of a layout netlist in Icarus |
+| `make check-scan ODB=...` | traces and shifts all 16 chains of a layout netlist in Icarus, every clock gate's enable held low |
 | `make check-reset` | four-state RTL simulation of both revisions, no unknown control output after each reset |
 | `make check-pins` | every pin box and the die area of base against final |
 | `make check-utilization` | starting utilization of the scan-inserted netlist |
 | `make check-slvt ODB=...` | SLVT share of the cells |
+| `make check-gating ODB=...` | flip-flops behind a clock gate, and the reason for each that holds through a multiplexer |
+| `make check-skew ODB=...` | clock arrival by register group, per clock, mode and corner, one corner a session |
+| `make count-hold ODB=...` | hold buffers by cause: SRAM inputs, shift paths, functional paths |
 | `make check-floorplan` | placed design and settings against the floorplan and scan plan |
-| `make count-hold ODB=...` | hold buffers ahead of the SRAM inputs |
+| `make check-views` | hand-off views read back: LEF against DEF, Liberty against the block, SPEF, SDC |
+| `make unit-sizes`, `make final-drop`, `make congestion` | tables for the plan and the run records |
+
+Five mutants survive, and none can be seen at the ports within the
+specification:
+
+- the reset of one crossbar copy of an entry's valid bit stuck at 0: the copy
+  clears from the slot state within two cycles of reset, inside the
+  specification's minimum reset length of four;
+- a bank's clock-gate enable stuck at 1: the gate only saves power, and every
+  register behind it keeps its own enable;
+- a bank's `merge` register without its reset shows only under a core reset
+  shorter than two cycles;
+- `apply_now` also pulsing during a DRAIN copies a pending VERTEX_BASE that
+  always equals the live one at that point;
+- the APB side's core reset flip-flop stuck at 0 leaves the bridge to its
+  port reset, which differs only when `clk` is slower than `pclk`.
 
 Known weaknesses: the testbench does not check the order of winners of
 different vertices within one bank (the specification leaves it free), nor
-the length of a CLEAR. The MERGE_COUNT lower-bound case relies on the present
-depths of the winner and east queues. The four-state check does not catch a
-missing reset on the `req_ready` or `pready` flip-flops themselves, because
-other reset logic clears their inputs within a cycle. The scan check shifts in
+the length of a CLEAR. The four-state check does not catch a missing reset on
+the `req_ready` or `pready` flip-flops themselves. The scan check shifts in
 zero-delay simulation with both clocks in phase, and does not check capture.
+`make check-gating` decides which flip-flops hold through a multiplexer from
+the netlist's feedback within four cell levels, so a hold loop longer than
+that would count as loading every cycle.
 
 ## Layout of the repository
 
@@ -145,7 +162,7 @@ zero-delay simulation with both clocks in phase, and does not check capture.
 | `eco/` | the final revision's patch, applied to a copy of `rtl/` by `make final-rtl` |
 | `tb/`, `model/` | testbenches, reference model, SRAM and clock-gate simulation models, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO |
+| `flow/` | flow settings and Tcl for synthesis, floorplan, pins, power grid, scan, clock tree, ECO |
 | `scripts/` | the project's own checks, views and tables |
 | `tests/` | generators of the bad inputs for the own checks |
 | `signoff/` | sign-off configurations of both revisions, the specification's locked limits, the pending list |
@@ -158,7 +175,8 @@ The project needs the sign-off command `signoff` (its checks are the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`,
 Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog (the scan and
 reset checks), KLayout, and `rumur` for the protocol models (`make model`, not
-run in CI). Detailed routing needs about 32 GB of memory.
+run in CI). Detailed routing needs about 32 GB of memory, so only one routing
+run fits on a 48 GB machine at a time.
 
 ## Test
 
