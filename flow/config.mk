@@ -74,7 +74,12 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/post_floorplan.tcl
 # Placement
 # ---------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.62
+# At 0.62 the placer packed the crossbar's select logic into the west half of
+# the frozen outline's band (41 to 52 % cell cover, 16 to 17 pins a square
+# micron) and detailed routing stalled near 20,000 markers on M2 to M4. At
+# 0.55 the same regions held 37 and 46 %, near the first outline's, which
+# routed clean, and global route still met the setup margin.
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl

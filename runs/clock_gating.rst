@@ -239,9 +239,12 @@ A placement at a target density of 0.55 (work folder of its own, four threads)
 spread the same regions to 37 % and 46 % with 15 and 14 pins a square micron,
 and the east of the band to 11 %, close to the first outline's 39 % and 52 %.
 After the tree it read +40.5 ps of setup and +8.2 ps of hold with 7,961 hold
-buffers, and global route had no overflow at 24.33 % usage. Its timing repair
-at global route and its detailed routing had not ended when this record was
-written, so the setting is not yet in ``flow/config.mk``.
+buffers, and global route had no overflow at 24.33 % usage. Repair at global
+route brought setup from -6.9 ps to +30.2 ps, at the margin, with 152
+resized cells and 77 buffers; its hold repair (1,381 endpoints) had not ended
+when this record was written, and the layout was not routed. The density of
+0.55 is now the flow's setting, so both revisions are to be placed again
+before they are routed.
 
 8. Open
 =======

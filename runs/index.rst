@@ -2,9 +2,9 @@
 .. index.rst  Table of implementation runs
 .. ---------------------------------------------------------------------------
 
-======================
+=======================
 Chudleigh-PAU run table
-======================
+=======================
 
 Every run that decided something is listed in the following table, newest
 last. Slack is at the slow corner with 5 % OCV and 30 ps setup uncertainty,
@@ -14,30 +14,32 @@ without the 16 SRAMs (11,235.8 um2).
 
 .. table:: Runs
 
-   ====================  ========  ===========  ======  =======  =========  ========  =====  ==========  ============================
-   Run                   Revision  Stage        WNS ps  TNS ps   Hold ps    Overflow  DRC    Area um2    Record
-   ====================  ========  ===========  ======  =======  =========  ========  =====  ==========  ============================
-   trial-depth4          base      placement    -39.8   -4,382   .          .         .      9,703       trial_synthesis.rst
-   trial-depth2          base      synthesis    .       .        .          .         .      8,664       trial_synthesis.rst
-   placed-c83a408        base      placement    +127.1  0        -7.2       0         .      9,821       placement.rst
-   placed-c83a408        final     placement    +115.2  0        -6.7       0         .      10,520      placement.rst
-   cts-40ded8e           base      clock tree   +60.7   0        +14.6      .         .      11,103      clock_tree.rst
-   grt-40ded8e           base      global rt.   +0.45   0        +14.9      0         .      11,103      clock_tree.rst
-   cts-c6c87b3           final     clock tree   +74.6   0        +14.5      .         .      .           route.rst
-   grt-c6c87b3           final     global rt.   +5.89   0        +12.9      0         .      11,698      route.rst
-   route-c6c87b3         base      sign-off     -75.7   -756     -20.9      .         0      10,939      route.rst
-   eco-trial             base      ECO route    .       .        .          .         .      .           route.rst
-   route-c460aae         final     sign-off     -40.9   -113     +3.1       .         0      11,534      route.rst
-   gate-enable-only      base      synthesis    .       .        .          .         .      .           clock_gating.rst
-   gate-legalized        base      synthesis    .       .        .          .         .      8,380       clock_gating.rst
-   cts-icgx2             base      clock tree   -129.1  .        -145.9     .         .      .           clock_gating.rst
-   cts-unordered         base      clock tree   -57.7   .        -65.5      .         .      .           clock_gating.rst
-   grt-all-endpoints     base      global rt.   +2.6    .        .          0         .      .           clock_gating.rst
-   cts-0c6dc40           base      clock tree   +33.9   .        -4.2       .         .      10,093      clock_gating.rst
-   cts-0c6dc40           final     clock tree   +50.0   .        +9.5       .         .      10,664      clock_gating.rst
-   grt-0c6dc40           base      global rt.   +35.3   .        +15.0      0         .      10,203      clock_gating.rst
-   grt-0c6dc40           final     global rt.   +30.8   .        +15.0      0         .      10,778      clock_gating.rst
-   ====================  ========  ===========  ======  =======  =========  ========  =====  ==========  ============================
+   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
+   Run                   Revision  Stage        WNS ps  TNS ps   Hold ps    Overflow  DRC     Area um2    Record
+   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
+   trial-depth4          base      placement    -39.8   -4,382   .          .         .       9,703       trial_synthesis.rst
+   trial-depth2          base      synthesis    .       .        .          .         .       8,664       trial_synthesis.rst
+   placed-c83a408        base      placement    +127.1  0        -7.2       0         .       9,821       placement.rst
+   placed-c83a408        final     placement    +115.2  0        -6.7       0         .       10,520      placement.rst
+   cts-40ded8e           base      clock tree   +60.7   0        +14.6      .         .       11,103      clock_tree.rst
+   grt-40ded8e           base      global rt.   +0.45   0        +14.9      0         .       11,103      clock_tree.rst
+   cts-c6c87b3           final     clock tree   +74.6   0        +14.5      .         .       .           route.rst
+   grt-c6c87b3           final     global rt.   +5.89   0        +12.9      0         .       11,698      route.rst
+   route-c6c87b3         base      sign-off     -75.7   -756     -20.9      .         0       10,939      route.rst
+   eco-trial             base      ECO route    .       .        .          .         .       .           route.rst
+   route-c460aae         final     sign-off     -40.9   -113     +3.1       .         0       11,534      route.rst
+   gate-enable-only      base      synthesis    .       .        .          .         .       .           clock_gating.rst
+   gate-legalized        base      synthesis    .       .        .          .         .       8,380       clock_gating.rst
+   cts-icgx2             base      clock tree   -129.1  .        -145.9     .         .       .           clock_gating.rst
+   cts-unordered         base      clock tree   -57.7   .        -65.5      .         .       .           clock_gating.rst
+   grt-all-endpoints     base      global rt.   +2.6    .        .          0         .       .           clock_gating.rst
+   cts-0c6dc40           base      clock tree   +33.9   .        -4.2       .         .       10,093      clock_gating.rst
+   cts-0c6dc40           final     clock tree   +50.0   .        +9.5       .         .       10,664      clock_gating.rst
+   grt-0c6dc40           base      global rt.   +35.3   .        +15.0      0         .       10,203      clock_gating.rst
+   grt-0c6dc40           final     global rt.   +30.8   .        +15.0      0         .       10,778      clock_gating.rst
+   route-0c6dc40         base      det. route   .       .        .          .         20,479  .           clock_gating.rst
+   density-0.55          base      global rt.   +30.2   .        .          0         .       .           clock_gating.rst
+   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
 after the tree is built. Overflow is that of a trial global route on the
@@ -53,7 +55,10 @@ has priority over their reset (218 gates) and was superseded.
 bank gate an ICGx2 and with chains stitched by location; both were stopped in
 hold repair. ``grt-all-endpoints`` repaired every endpoint under the 30 ps
 margin and was stopped when it stalled; its figure is the worst slack it had
-reached.
+reached. ``route-0c6dc40`` was stopped after three passes of detailed routing,
+and its DRC figure is the router's marker count then. ``density-0.55`` placed
+the base at a target density of 0.55 and was stopped in hold repair at global
+route.
 
 The records are listed below.
 

@@ -78,9 +78,11 @@ Each figure names the run that made it and the commit of the layout.
   The placement packs the crossbar's select logic into the west half of the
   band, which is now 10.5 um lower: 41 % to 52 % cell cover there and 6 % in
   the east of the band, and global route's hottest tiles at 74 % against 67 %.
-  The outline is frozen, so the crossbar is to be spread in placement: a trial
-  at a target density of 0.55 instead of 0.62 brought those regions to 37 %,
-  46 % and 11 % (runs/clock_gating.rst, section 7). No layout of the frozen
+  The outline is frozen, so the crossbar is spread in placement: a trial at a
+  target density of 0.55 instead of 0.62 brought those regions to 37 %, 46 %
+  and 11 % and met the setup margin at global route (runs/clock_gating.rst,
+  section 7). The flow now places at 0.55; neither revision has been placed
+  and routed with it yet. No layout of the frozen
   outline exists yet, so none of the sign-off items has been run on it, and
   `signoff/pending` holds the first outline's misses with what was done about
   each.
