@@ -112,6 +112,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Layer capacities of global route (reasons in the hook).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_global_route.tcl
+
 # Buffers from repair after global routing come without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_detail_route.tcl

@@ -28,7 +28,14 @@ read_db $::env(ODB_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
     source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
 }
+# The flow's own layer capacities, set ahead of its global route
+if {![info exists ::env(PRE_GLOBAL_ROUTE_TCL)] || ![file exists $::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    error "congestion: PRE_GLOBAL_ROUTE_TCL is not set or missing"
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 tee -variable route_log {global_route -allow_congestion -congestion_iterations 30 -verbose}
 
 # ---------------------------------------------------------------------------

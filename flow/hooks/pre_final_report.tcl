@@ -75,6 +75,7 @@ set nets_before  [pau_eco_nets $block]
 
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PAU_FLOW)/hooks/pre_global_route.tcl
 global_route -start_incremental
 
 # Scan ports come after the flow's port buffering, so some meet a flip-flop
