@@ -29,7 +29,7 @@
 #   make model              protocol models
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
 #
-#   REV=base|final, NUM_CORES=8 (4 for two runs side by side), ODB=... for the checks
+#   REV=base|final, NUM_CORES=8 (global route: GRT_CORES=4), ODB=... for the checks
 # ---------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -86,8 +86,13 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# Global route runs on four threads, so that both revisions can take it side
+# by side; the repair steps that take its time run on one. Runs repeat
+# exactly only at a fixed thread count.
+GRT_CORES   ?= 4
+
 grt: cts
-	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(GRT_CORES) grt
 
 route: grt
 	$(ORFS) route
@@ -263,8 +268,20 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory REV=base check-views" \
     "$(MAKE) --no-print-directory REV=final check-views"
 
+# Both revisions are taken to global route side by side. Detailed routing
+# takes about 30 GB, so the routers run one after the other: the final
+# revision's runs while the base revision is finished and its views written.
 signoff:
-	$(MAKE) --no-print-directory REV=base views
+	@mkdir -p build; pids=""; \
+	for rev in base final; do \
+	    $(MAKE) --no-print-directory REV=$$rev grt > build/signoff_grt_$$rev.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 20 build/signoff_grt_*.log >&2; exit 1; fi
+	$(MAKE) --no-print-directory REV=base route
+	@$(MAKE) --no-print-directory REV=base views > build/signoff_views_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REV=final route || { wait $$base; exit 1; }; \
+	wait $$base || { tail -n 20 build/signoff_views_base.log >&2; exit 1; }
 	$(MAKE) --no-print-directory REV=final views
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
