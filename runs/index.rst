@@ -39,6 +39,11 @@ without the 16 SRAMs (11,235.8 um2).
    grt-0c6dc40           final     global rt.   +30.8   .        +15.0      0         .       10,778      clock_gating.rst
    route-0c6dc40         base      det. route   .       .        .          .         20,479  .           clock_gating.rst
    density-0.55          base      global rt.   +30.2   .        .          0         .       .           clock_gating.rst
+   grt-f2de5e9           base      global rt.   +30.2   .        +15.0      0         .       .           closure.rst
+   grt-f2de5e9           final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
+   route-f2de5e9         base      det. route   .       .        .          .         30,756  .           closure.rst
+   grt-f913601           base      global rt.   +30.0   .        +15.0      0         .       10,239      closure.rst
+   grt-f913601           final     global rt.   +30.3   .        +15.0      0         .       10,784      closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -58,7 +63,10 @@ margin and was stopped when it stalled; its figure is the worst slack it had
 reached. ``route-0c6dc40`` was stopped after three passes of detailed routing,
 and its DRC figure is the router's marker count then. ``density-0.55`` placed
 the base at a target density of 0.55 and was stopped in hold repair at global
-route.
+route. ``route-f2de5e9`` was stopped in the second pass of detailed routing,
+and its DRC figure is the router's count at 60 % of that pass. The
+``grt-f913601`` rows reuse the placement and clock tree of ``grt-f2de5e9``
+with the layer capacities of ``flow/hooks/pre_global_route.tcl``.
 
 The records are listed below.
 
@@ -74,6 +82,8 @@ The records are listed below.
 - ``clock_gating.rst``: clock gating throughout, the balanced tree, the scan
   order, the second outline, and the clock tree and global route of both
   revisions in it.
+- ``closure.rst``: placement at 0.55, the layer capacities of global route,
+  detailed routing and sign-off in the frozen outline.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 
