@@ -285,13 +285,20 @@ namespace eval pau::scan {
         return $result
     }
 
-    # A buffer at the port, so that no scan port meets a flip-flop directly
+    # A buffer at the port, so that no scan port meets a flip-flop directly.
+    # Its name holds no bracket (scan_out_14_buffer): sign-off's parasitics
+    # reader did not find an instance named scan_out\[14\]_buffer in the
+    # layout, and left its nets without parasitics.
+    proc port_buffer_name {port_name} {
+        return "[string map {[ _ ] {}} $port_name]_buffer"
+    }
+
     proc port_buffer {name input_net output_net} {
         variable port_buffer
         set master [[ord::get_db] findMaster $port_buffer]
         set bterm [[block] findBTerm $name]
         set box [$bterm getBBox]
-        set buffer [odb::dbInst_create [block] $master "${name}_buffer"]
+        set buffer [odb::dbInst_create [block] $master [port_buffer_name $name]]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $input_net
@@ -428,7 +435,7 @@ namespace eval pau::scan {
             }
 
             set last_net [output_net [lindex $flops end]]
-            set out_buffer [[block] findInst "scan_out\[$index\]_buffer"]
+            set out_buffer [[block] findInst [port_buffer_name scan_out\[$index\]]]
             if {$out_buffer eq "NULL"} {
                 error "pau::scan: scan_out\[$index\] has no port buffer"
             }
