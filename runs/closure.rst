@@ -114,3 +114,123 @@ layers. There was no overflow. Repair at global route brought setup to
 +30.0 ps and hold to +15.0 ps, with 317 hold buffers (1,062 with the
 platform's capacities). The first pass of detailed routing read 7,787 markers
 at 30 %, against 10,778 with the platform's capacities.
+
+4. Detailed routing of the base revision
+========================================
+
+The base revision's global-route database of section 3 was routed on eight
+threads, and the router converged to no violation in ten passes, 2 h 36 min
+of routing (2 h 41 min for the stage, 30.2 GB at its peak):
+
+.. table:: Router violations after each pass, base, layer capacities of section 3
+
+   ======  ==========  ========
+   Pass    Violations  Time
+   ======  ==========  ========
+   0       33,462      38 min
+   1       9,247       46 min
+   2       8,952       36 min
+   3       667         22 min
+   4       113         4 min
+   5       24          2 min
+   6       12          1 min
+   7       6           1 min
+   8       6           0.4 min
+   9       0           5 min
+   ======  ==========  ========
+
+Its first pass left fewer markers than the first outline's (39,677) and the
+runs of section 2, and the third pass took them from 8,952 to 667. The routed
+base has 675,798 um of wire and 835,093 vias.
+
+5. Sign-off of the routed base
+==============================
+
+The finish stage ran without the ECO (``PAU_ECO`` 0), and ``signoff run
+signoff/pau.toml --record`` was run on the result (``runs/signoff.csv``, 18
+minutes). Its verdict was ``SIGNOFF FAIL pau (not signed off): 22 passed;
+failed: power, ir, parasitics, clocks, electrical; open: slack``. Its summary
+lines:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, bench, grid, macros,
+         crossings, equiv, coverage, corners, lvs, gatesim, routing, drc,
+         rtl, mutants
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 64 of 66225 loaded nets have no or partial parasitics (unrouted or open?): _00010_, _05150_, ...
+   FAIL  electrical   7 of 14 items passed
+         fail pending/port_buffers: nothing fails under the pending row pau:electrical:port_buffers: remove the row
+         fail slew/func/SS: 594 pins over; worst _44173_/B 0.505 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.048293 ns, u_crossbar.credit_count[61]$_SDFFE_PP0P_/QN to u_crossbar.bank_parent[365]$_DFF_P_/D; 108 of 26409 endpoints miss
+         fail hold/func/FF: -0.037138 ns, scan_in[12] to u_compact.winner_credit[0]$_SDFF_PP0_/SI; 51 of 26405 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 76.172 ps (at most 60), u_core_reset/u_sync.stage_first$_DFF_P_/CLK; 1 of 12451 pins over
+   ERROR power, ir
+         error run: the parasitics do not fit the layout (instance scan_out\[14\]_buffer:A not found)
+
+The items and their causes:
+
+- **Parasitics, power and IR.** The 64 nets are those of the 32 scan port
+  buffers that the scan stage adds (``flow/scan.tcl``). Their instances were
+  named after the port, ``scan_out[14]_buffer``, and sign-off's reader of the
+  extracted parasitics did not find that name in the layout: the SPEF holds
+  the net with all its pins (``*I *119145:A``, name ``scan_out\[14\]_buffer``),
+  and the power run stopped on it. The scan stage now names the buffers
+  ``scan_out_14_buffer``; the routed base predates that and is to be built
+  again.
+- **Port buffers.** Every scan port has its buffer, so the first outline's
+  pending row is removed.
+- **Slew.** 594 pins at the slow corner, 149 at typical and 156 at fast, on
+  the outputs of placement's repair buffers with 10 to 76 loads (``net5089``
+  from ``place5147``, 76 loads, 33 pins over). Repair at global route read no
+  miss with global-route parasitics; the extracted wires are longer.
+- **Clock slew.** One clock pin, the first stage of the core reset's
+  synchronizer, at 76.2 ps at the typical corner against 60 ps. Its leaf net
+  is not yet traced.
+- **Setup.** -48.3 ps at the slow corner on 108 endpoints, from the crossbar's
+  credit counts to its bank selects, where global route had read +30.0 ps.
+- **Hold.** -32.4 to -37.1 ps on 5 to 51 endpoints, led by ``scan_in[12]``
+  into a scan input of the compaction unit, one of the paths through a scan
+  port buffer whose nets had no parasitics in this run.
+- Routing (no marker), DRC and LVS passed, as did the function checks
+  (design, bench, equivalence, gate-level simulation, coverage, mutants) and
+  the crossing check.
+
+The finish-stage ECO (``flow/hooks/pre_final_report.tcl``, ``PAU_ECO=1``)
+repairs slew with ``repair_design`` and then setup and hold with the extracted
+parasitics. It has not been run on this layout.
+
+The project's own checks on the routed base (``6_final.odb``, and
+``6_final.spef`` for the skew check):
+
+.. code-block:: text
+
+   clock_gating: 12451 flip-flops, 11215 behind a gate, 929 loading every cycle, 307 ungated enable with reason
+   clock_gating: PASS, every ungated enable has a reason
+   sram_hold_buffers: 8605 hold buffers in the design
+   sram_hold_buffers: by cause: 57 at SRAM inputs, 1538 on scan paths, 7010 on functional paths
+   slvt_share: PASS, SLVT 9.1 % of 65605 cells
+   scan shift: 16 of 16 chains pass
+   clock_skew: clk register spread 74.3 ps over 12375 registers, limit 50 ps at the slow corner in func mode
+   clock_skew: clk register spread 63.7 ps over 12375 registers, limit 50 ps at the slow corner in func mode   (fast corner)
+
+``make check-skew`` fails at the slow corner: with the routed parasitics the
+registers of ``clk`` arrive between 532.9 and 607.3 ps. The tree was balanced
+with placement estimates (``flow/clock_balance.tcl``), which had read 56.7 ps
+on this placement; the routed clock wires moved the groups apart, with the
+compaction unit's gated registers early (533.2 ps) and its ungated ones late
+(599.4 ps). The worst launch and capture pair is 59.4 ps apart.
+
+6. Open
+=======
+
+- The final revision is at global route (section 3 settings) and is not
+  routed. One router takes about 30 GB, so the two revisions route one after
+  the other, about 2 h 40 min each.
+- The base is to be built again with the renamed scan port buffers, and the
+  ECO run on it, for the parasitics, power, IR, clock slew, slew, setup and hold items.
+- Clock skew on the routed base misses the aim of about 50 ps (74.3 ps).
+- Hold buffers: 8,605 on the routed base against the aim of 2,500, for the
+  cause given in ``clock_gating.rst``, section 3.

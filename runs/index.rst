@@ -44,6 +44,8 @@ without the 16 SRAMs (11,235.8 um2).
    route-f2de5e9         base      det. route   .       .        .          .         30,756  .           closure.rst
    grt-f913601           base      global rt.   +30.0   .        +15.0      0         .       10,239      closure.rst
    grt-f913601           final     global rt.   +30.3   .        +15.0      0         .       10,784      closure.rst
+   route-f913601         base      det. route   .       .        .          .         0       .           closure.rst
+   route-f913601         base      sign-off     -48.3   -1,453   -37.1      .         0       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -66,7 +68,10 @@ the base at a target density of 0.55 and was stopped in hold repair at global
 route. ``route-f2de5e9`` was stopped in the second pass of detailed routing,
 and its DRC figure is the router's count at 60 % of that pass. The
 ``grt-f913601`` rows reuse the placement and clock tree of ``grt-f2de5e9``
-with the layer capacities of ``flow/hooks/pre_global_route.tcl``.
+with the layer capacities of ``flow/hooks/pre_global_route.tcl``. The
+sign-off row of ``route-f913601`` is without the finish-stage ECO; its
+parasitics check failed on 64 nets and its power and IR checks stopped
+(closure.rst, section 5).
 
 The records are listed below.
 
@@ -87,5 +92,7 @@ The records are listed below.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 
-The placed layouts are ``pau_base_placed.png`` and ``pau_final_placed.png``, and
-the routed ones ``pau_base_routed.png`` and ``pau_final_routed.png``.
+The placed layouts of the first outline are ``pau_base_placed.png`` and
+``pau_final_placed.png``, and the routed ones ``pau_base_routed.png`` and
+``pau_final_routed.png``. The routed base of the frozen outline
+(``route-f913601``) is ``pau_base_routed_frozen.png``.

@@ -1,19 +1,18 @@
 name,figure,value
 pau,bench_latency_cycles,9
 pau,bench_updates_per_cycle,5.71
-pau,cell_area_um2,10938.8
-pau,core_area_um2,40889.8
-pau,die_area_um2,42719.5
-pau,excepted_endpoints,760
+pau,cell_area_um2,10239.2
+pau,core_area_um2,38086.4
+pau,die_area_um2,39870
+pau,excepted_endpoints,764
 pau,exceptions,20
-pau,hold_slack_ns,-0.020915
-pau,max_delays_ns,11.111
+pau,hold_slack_ns,-0.037138
+pau,max_delays_ns,12.7456
 pau,period_ns,1.111
-pau,power_mw,116.885
-pau,setup_slack_ns,-0.075666
-pau,synth_cells,68216
-pau,timed_endpoints,51800
-pau,wire_length_um,602048
+pau,setup_slack_ns,-0.048293
+pau,synth_cells,52628
+pau,timed_endpoints,53438
+pau,wire_length_um,675798
 pau_final,bench_latency_cycles,9
 pau_final,bench_updates_per_cycle,5.71
 pau_final,cell_area_um2,11534.2

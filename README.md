@@ -13,28 +13,30 @@ block is built flat in ASAP7 for 900 MHz at the slow corner, in two revisions
 that share one outline and one pin list: `base`, and `final`, which adds an
 atomic-min mode by the patch `eco/pau_final.patch`.
 
-![Placed base revision](runs/pau_base_placed.png)
+![Routed base revision](runs/pau_base_routed_frozen.png)
 
-The base revision placed in its first outline (cells and macros): the macros
-in two rows of mirrored pairs, ingress on the west edge, egress on the east
-edge. The frozen outline keeps the arrangement with a band 10.5 um lower.
+The base revision routed in the frozen outline (cells and macros, run
+route-f913601): the macros in two rows of mirrored pairs, the logic in the
+band between them, ingress on the west edge, egress on the east edge.
 
 ## Status
 
 The design is **not signed off**. The first pass routed both revisions to GDS
 in a first outline and ran `signoff run` on them (runs/route.rst). Its misses
-(setup on one detoured crossbar net, slew on the inverted `test_mode`,
-unbuffered scan ports) and the missing clock gating outside the banks led to
-netlist changes: clock gating throughout, register copies in the crossbar,
-the reset synchronizers kept whole, buffered scan ports, a balanced clock tree
-and chains ordered by clock branch. The outline was then derived again from
-the gated netlist and frozen. Both revisions have reached global route in the
-frozen outline with no overflow, setup above the 30 ps repair margin and hold
-at the 15 ps margin (runs/clock_gating.rst). Neither has been routed or signed
-off in it yet: the base revision's detailed routing converged far more slowly
-than in the first outline and was stopped after three passes with 20,479
-markers, and the final revision's routing waited for it, because one routing
-run takes about 30 GB.
+and the missing clock gating outside the banks led to netlist changes: clock
+gating throughout, register copies in the crossbar, the reset synchronizers
+kept whole, buffered scan ports, a balanced clock tree and chains ordered by
+clock branch. The outline was then derived again from the gated netlist and
+frozen (runs/clock_gating.rst).
+
+In the frozen outline, detailed routing first stalled near 20,000 markers on
+M2 to M4. The flow now places at a target density of 0.55 and reserves more
+of M2 and M3 in global route (`flow/hooks/pre_global_route.tcl`), and the
+base revision routed to no violation in ten passes (runs/closure.rst). Its
+sign-off run is recorded below and in runs/signoff.csv. The final revision
+has reached global route with the same settings (no overflow, setup +30.3 ps,
+hold +15.0 ps) and is not routed yet: one routing run takes about 30 GB and
+2 h 40 min, so the two run one after the other.
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -50,52 +52,52 @@ Each figure names the run that made it and the commit of the layout.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +35.3 ps | +30.8 ps | global route, flow's own timing, 0c6dc40 |
-| Hold slack, fast corner | >= 0 | +15.0 ps | +15.0 ps | global route, flow's own timing, 0c6dc40 |
-| Global-route overflow | 0 | 0 (22.78 % usage) | 0 (22.99 % usage) | global route, 0c6dc40 |
-| Slew, capacitance, fanout before routing, both modes | no pin over | 1 pin over slew (337 ps) | 2 pins over slew (worst 360 ps) | report_check_types, global-route databases, placement parasitics |
-| Static IR drop per rail | <= 3 % | 1.21 % (first outline) | 1.21 % (first outline) | sign-off, runs/route.rst |
-| Power on the bench workload | reported | 116.9 mW (first outline, ungated) | 117.5 mW (first outline, ungated) | sign-off, runs/route.rst |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | -48.3 ps (108 endpoints) | +30.3 ps at global route | base: signoff run on the routed layout (flow of f913601); final: global route, flow's own timing, f913601 |
+| Hold slack, fast corner | >= 0 | -37.1 ps (51 endpoints) | +15.0 ps at global route | as above |
+| Router markers, DRC, LVS | 0, pass | 0, pass, pass | not routed | base: signoff run, routing, drc and lvs checks |
+| Slew, capacitance, fanout, both modes | no pin over | 594 pins over slew at SS (worst 505 ps) | not routed | base: signoff run, electrical check |
+| Parasitics of every net | all | 64 nets without (scan port buffers' names) | not routed | base: signoff run, parasitics check |
+| Static IR drop per rail | <= 3 % | not measured (run stopped, see above) | not routed | signoff run, ir check; the first outline read 1.21 % (runs/route.rst) |
+| Power on the bench workload | reported | not measured (run stopped) | not routed | signoff run, power check; the first outline, ungated, read 116.9 mW |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 9.2 % | 9.3 % | make check-slvt, global-route databases |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 32.4 ps | 35.3 ps | make check-skew, clock-tree and global-route databases |
-| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | not run | make check-gating, placed base |
-| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,887 (123) | 8,534 (156) | make count-hold, global-route databases |
-| Scan shift through all 16 chains | every chain | 16 of 16, every gate's enable held low | not run | make check-scan, placed base |
+| SLVT share of cells | <= 25 % | 9.1 % | 9.3 % at global route | make check-slvt, routed base; final global route of f2de5e9 |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 35.2 ps at global route (placement estimate) | make check-skew, routed base with its SPEF; final global route of f2de5e9 |
+| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating, routed base; final global route of f2de5e9 |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,245 (43) at global route | make count-hold, routed base; final global route of f2de5e9 |
+| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 at global route | make check-scan, routed base; final global route of f2de5e9 |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Pin positions, base against final | identical | | not run in the frozen outline | make check-pins |
+| Pin positions, base against final | identical | | not run: final not routed | make check-pins |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
-| SIGNOFF PASS | required | not run in the frozen outline | not run in the frozen outline | signoff run |
+| SIGNOFF PASS | required | no: FAIL (parasitics, clocks, electrical, power, ir), slack open | not run in the frozen outline | signoff run signoff/pau.toml, routed base |
 
 ## What is open
 
-- **Routing in the frozen outline.** The base revision's detailed routing
-  left 48,641, 21,582 and 20,479 markers after its first three passes (45 to
-  65 minutes each), against 39,677 and 11,213 after the first two in the first
-  outline, and was stopped. The markers are mostly on M2 to M4 at cells' pins.
-  The placement packs the crossbar's select logic into the west half of the
-  band, which is now 10.5 um lower: 41 % to 52 % cell cover there and 6 % in
-  the east of the band, and global route's hottest tiles at 74 % against 67 %.
-  The outline is frozen, so the crossbar is spread in placement: a trial at a
-  target density of 0.55 instead of 0.62 brought those regions to 37 %, 46 %
-  and 11 % and met the setup margin at global route (runs/clock_gating.rst,
-  section 7). The flow now places at 0.55; neither revision has been placed
-  and routed with it yet. No layout of the frozen
-  outline exists yet, so none of the sign-off items has been run on it, and
-  `signoff/pending` holds the first outline's misses with what was done about
-  each.
-- **Hold buffers.** 8,887 (base) and 8,534 (final) at global route, against
-  the aim of 2,500. Most sit on transfers without logic between registers on
-  branches that part near the root, where the 5 % derates on about 280 ps of
-  uncommon clock path at the fast corner take about 28 ps (runs/clock_gating.rst).
-  A shorter tree would cut them. Scan paths take 1,419 and the SRAM inputs 123.
-- **The final revision** is at global route only. Its gating, scan, pin and
-  view checks wait for its layout.
+- **Sign-off of the base.** The routed base (runs/closure.rst, section 5)
+  fails the parasitics check on the 64 nets of the scan port buffers, whose
+  names held brackets that sign-off's parasitics reader did not find; the
+  power and IR checks stopped on the same name. The scan stage now names them
+  without brackets, and the base is to be built again. The same run read 594
+  pins over the slew limit on placement's repair buffers, one clock pin over
+  the clock slew limit (76.2 ps against 60 ps), setup -48.3 ps on
+  the crossbar's bank selects and hold -37.1 ps on scan input paths. The
+  finish-stage ECO (`PAU_ECO=1`), which repairs them with extracted
+  parasitics, has not been run on this layout.
+- **The final revision** is at global route with the flow's settings and is
+  not routed. One routing run takes about 30 GB and 2 h 40 min, so the two
+  revisions route one after the other. Its pin, view and sign-off checks wait
+  for its layout.
+- **Clock skew.** 74.3 ps among the registers of `clk` on the routed base at
+  the slow corner, against about 50 ps. The tree is balanced with placement
+  estimates, and the routed clock wires moved the compaction unit's gated and
+  ungated groups apart.
+- **Hold buffers.** 8,605 on the routed base against the aim of 2,500. Most
+  sit on transfers without logic between registers on branches that part near
+  the root, where the 5 % derates on about 280 ps of uncommon clock path at
+  the fast corner take about 28 ps (runs/clock_gating.rst).
 - **Hand-off views** of the frozen outline are not built. The views in
-  `build/views` are of the first outline, and `make check-views` fails on them
-  by up to 35 ps on port arcs.
+  `build/views` are of the first outline.
 
 ## Verification
 
@@ -191,5 +193,9 @@ base revision's flow through global placement with the flow's own checks,
 early sign-off on the placed database, and the floorplan check.
 
 `make signoff` builds both revisions to GDS and the hand-off views, then runs
-both sign-off configurations and every own check, and fails if any fails.
+both sign-off configurations and every own check, and fails if any fails. It
+takes both revisions to global route side by side (global route on four
+threads), then routes them one after the other on eight threads, since a
+routing run takes about 30 GB; the base revision is finished while the final
+one routes.
 Other targets are listed in the Makefile's banner.
