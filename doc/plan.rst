@@ -507,6 +507,15 @@ cross the macros, whose obstructions end at M4. A channel carries about 180
 signals into and out of its two banks, against about 1,500 vertical tracks on
 M3, M5 and M7 in its 24 um width.
 
+The flow places at a target density of 0.55, so that the crossbar's select
+logic is not packed into the west half of the band, and global route reduces
+M2 by 0.50 and M3 by 0.40 of their tracks (M4 0.25, M5 to M7 0.15), so that
+M2 and M3 keep room for the cells' pins and the through routes in the band go
+up to M4 to M7 (``flow/config.mk``, ``flow/hooks/pre_global_route.tcl``). With
+the platform's flat 0.25 on every layer, detailed routing of the frozen
+outline stalled on M2 to M4 while M5 and M7 carried 16% and 4% of their
+tracks.
+
 The channels are the densest point. A whole bank takes about 320 um2 of cells
 (section 11.1), and two of them with their hold buffers and clock gates would
 fill about 80% of the channel's 840 um2 of placeable area. Only the SRAM side
