@@ -6,6 +6,30 @@
 # the routed database was extracted. Repair here with extracted parasitics,
 # route the changed nets again, and let the final report write the result.
 
+# ---------------------------------------------------------------------------
+# Scan port buffer names
+# ---------------------------------------------------------------------------
+
+# The scan stage once named a port's buffer after the port with its bit
+# index, scan_out[14]_buffer, and sign-off's parasitics reader did not find
+# that instance. The scan stage now names it scan_out_14_buffer; a database
+# made before that change is renamed here, so that the netlist, DEF and SPEF
+# of this stage carry the new name. On a database of the current scan stage
+# nothing matches.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\[([0-9]+)\]_buffer$} $name -> port bit]} continue
+    if {[[ord::get_db_block] findBTerm "$port\[$bit\]"] eq "NULL"} {
+        error "port buffer names: $name has no port $port\[$bit\]"
+    }
+    if {![$inst rename "${port}_${bit}_buffer"]} {
+        error "port buffer names: $name could not be renamed to ${port}_${bit}_buffer"
+    }
+    incr renamed
+}
+puts "port buffer names: $renamed renamed"
+
 if {[env_var_equals PAU_ECO 0]} {
     puts "eco: skipped, PAU_ECO is 0"
     return
@@ -76,7 +100,6 @@ set nets_before  [pau_eco_nets $block]
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PAU_FLOW)/hooks/pre_global_route.tcl
-global_route -start_incremental
 
 # Scan ports come after the flow's port buffering, so some meet a flip-flop
 # directly. Give each port that reaches anything but a buffer one of its own.
@@ -98,9 +121,46 @@ foreach bterm [$block getBTerms] {
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
         -location [list $x $y] -buffer_name port_buffer
+    puts "eco: port buffer on [$bterm getName]"
     incr port_buffers
 }
 puts "eco: $port_buffers port buffers inserted"
+
+# A register far from its leaf buffer gets its clock over a long wire. In the
+# routed base revision the core reset synchronizer's first stage sat 95 um
+# from its leaf buffer and its clock pin had 76 ps of slew at TT, over the
+# 60 ps limit; the next farthest sinks, 65 um away, were within it. A sink
+# farther than this from its driver gets a clock buffer of its own beside it.
+set clock_sink_distance 75
+set sink_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} continue
+    set box [$inst getBBox]
+    set dbox [$driver getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set dx [expr {double([$dbox xMin] + [$dbox xMax]) / 2 / $dbu}]
+    set dy [expr {double([$dbox yMin] + [$dbox yMax]) / 2 / $dbu}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $clock_sink_distance} continue
+    set pin [get_pins -quiet [list [$inst getName]/CLK]]
+    if {[llength $pin] != 1} {
+        error "eco: no timing pin for [$inst getName]/CLK"
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+        -location [list $x $y] -buffer_name clock_sink_buffer
+    puts [format "eco: clock buffer beside %s, %.1f um from %s" \
+        [$inst getName] $distance [$driver getName]]
+    incr sink_buffers
+}
+puts "eco: $sink_buffers clock sink buffers inserted"
 
 set_dont_use $::env(PAU_DONT_USE)
 # Both modes hold test_mode and scan_en constant, and repair_design leaves
@@ -108,9 +168,70 @@ set_dont_use $::env(PAU_DONT_USE)
 # every unit, and its long wires broke the slew limit, so release both for
 # this repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+
+# The routed base revision's sign-off run found 594 pins over the 320 ps slew
+# limit at SS on 98 nets. Most are driven by a BUFx2 or BUFx3 of placement's
+# repair whose output slew was 230 to 320 ps, within the limit, so that the
+# routed wire took its loads over it. The margin makes such drivers count as
+# violations here.
+repair_design -slew_margin 20
+
+# The rest are loads at the far end of long routed wires of large nets (up to
+# 75 loads), behind a driver well within the limit. repair_design judges
+# those loads on its own estimate of the wire, not on the extracted one, so
+# they are listed from the timing of the extracted wires and given a buffer
+# of their own at their centre.
+proc pau_eco_slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set section 0
+    foreach line [split $text \n] {
+        if {[regexp {^max slew} $line]} { set section 1; continue }
+        if {!$section || ![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            error "eco: unparsed slew line: $line"
+        }
+        lappend pins $pin_name
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco: [llength $pins] slew lines in $file, [sta::max_slew_violation_count] violations counted"
+    }
+    return $pins
+}
+set loads_of [dict create]
+foreach pin_name [pau_eco_slew_violators $eco_dir/slew_after_repair.rpt] {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend loads_of [get_full_name $net] $pin
+}
+set slew_buffers 0
+dict for {net_name pins} $loads_of {
+    set net [get_nets $net_name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1 || [sta::is_clock [lindex $drivers 0]]} continue
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set sx [expr {$sx + double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set sy [expr {$sy + double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name slew_buffer
+    incr slew_buffers
+}
+puts "eco: $slew_buffers slew buffers inserted on [dict size $loads_of] nets"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The changed nets are timed here on placement estimates and routed after.
+# The margin covers the detours of those new wires; the paths left alone
+# keep their extracted timing.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Extracted parasitics leave less to cover than the flow's estimates, so hold
 # is repaired to a third of the flow's margin here, to keep the change small.
@@ -204,7 +325,13 @@ foreach name [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Guides for the nets without wires come from a global route of the whole
+# design, as in the flow's own stage. Incremental global route, given the
+# 5,284 changed nets of the routed base, was still in maze routing after an
+# hour; the whole design takes about three minutes. Detailed routing keeps
+# the wires that are left and routes the nets that have none.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ---------------------------------------------------------------------------
 # Routing, fill and supplies
