@@ -129,35 +129,28 @@ puts "eco: $port_buffers port buffers inserted"
 # A register far from its leaf buffer gets its clock over a long wire. In the
 # routed base revision the core reset synchronizer's first stage sat 95 um
 # from its leaf buffer and its clock pin had 76 ps of slew at TT, over the
-# 60 ps limit; the next farthest sinks, 65 um away, were within it. A sink
-# farther than this from its driver gets a clock buffer of its own beside it.
-set clock_sink_distance 75
+# specification's 60 ps; with the extracted wires it read 79 ps at the slow
+# corner here, and the next clock pin 56 ps. A clock pin over 60 ps at the
+# slow corner, stricter than the specification's typical corner, gets a
+# clock buffer of its own beside it.
+set clock_slew_limit 60.0
 set sink_buffers 0
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq ""} continue
-    set box [$inst getBBox]
-    set dbox [$driver getBBox]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    set dx [expr {double([$dbox xMin] + [$dbox xMax]) / 2 / $dbu}]
-    set dy [expr {double([$dbox yMin] + [$dbox yMax]) / 2 / $dbu}]
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$distance <= $clock_sink_distance} continue
-    set pin [get_pins -quiet [list [$inst getName]/CLK]]
-    if {[llength $pin] != 1} {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
         error "eco: no timing pin for [$inst getName]/CLK"
     }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} continue
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
         -location [list $x $y] -buffer_name clock_sink_buffer
-    puts [format "eco: clock buffer beside %s, %.1f um from %s" \
-        [$inst getName] $distance [$driver getName]]
+    puts [format "eco: clock buffer beside %s, clock slew %.1f ps" [$inst getName] $slew]
     incr sink_buffers
 }
 puts "eco: $sink_buffers clock sink buffers inserted"
