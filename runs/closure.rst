@@ -223,14 +223,203 @@ on this placement; the routed clock wires moved the groups apart, with the
 compaction unit's gated registers early (533.2 ps) and its ungated ones late
 (599.4 ps). The worst launch and capture pair is 59.4 ps apart.
 
-6. Open
+6. Detailed routing of the final revision
+=========================================
+
+The final revision's global-route database of section 3 was routed on eight
+threads with the same settings, one router at a time. It converged to no
+violation in thirteen passes, 3 h 09 min for the stage at 30.5 GB at its peak:
+
+.. table:: Router violations after each pass, final, layer capacities of section 3
+
+   ======  ==========  ========
+   Pass    Violations  Time
+   ======  ==========  ========
+   0       32,312      34 min
+   1       7,654       56 min
+   2       6,775       41 min
+   3       426         22 min
+   4       173         5 min
+   5       18          4 min
+   6       12          5 min
+   7       11          3 min
+   8       10          2 min
+   9       10          3 min
+   10      1           2 min
+   11      1           1 min
+   12      0           6 min
+   ======  ==========  ========
+
+The routed final revision has 661,421 um of wire and 866,566 vias.
+
+7. The ECO on the routed databases
+==================================
+
+The finish-stage ECO (``flow/hooks/pre_final_report.tcl``) was changed for
+the misses of section 5 and tried on the routed base in three dry runs, each
+stopped at its detailed routing, before a run of its own (commits a5d883d
+and ca3bda9):
+
+- **Scan port buffer names.** A database made before the scan stage named
+  its buffers without brackets has them renamed, ``scan_out[14]_buffer`` to
+  ``scan_out_14_buffer``; 32 on each routed revision. On a database of the
+  current scan stage nothing matches.
+- **Clock sinks.** The reset synchronizer's first stage is 95.3 um from its
+  leaf buffer ``clkbuf_leaf_83_clk_regs``: the tree's clustering put it with
+  the ingress registers in the south-west corner, while it sits beside the
+  reset port on the south edge. Its clock pin read 79.2 ps at the slow corner
+  with the routed wires, and the next clock pin 56.0 ps. The ECO gives every
+  register or clock gate whose clock pin is over 60 ps at the slow corner a
+  BUFx4f of its own beside it: one pin on the base, three on the final
+  revision (61.5, 87.0 and 76.4 ps).
+- **Slew.** The 594 pins of section 5 are on 98 nets. On most of them the
+  driver is a BUFx2 or BUFx3 of placement's repair whose own output slew is
+  230 to 320 ps, within the limit, and the routed wire takes the loads over
+  it; on six, a BUFx10 drives 38 to 75 loads over 50 to 70 um. The first dry
+  run's ``repair_design`` found 98 nets and left 123 pins still over with the
+  extracted wires, since it judges loads on its own estimate of the wire.
+  ``repair_design`` now runs with a 20 % slew margin (404 nets found, 339
+  buffers on 383 nets, 53 cells resized on the base), and the loads still over
+  on the extracted wires get a buffer at their centre (5 nets on the base, 2
+  on the final revision).
+- **Setup and hold.** ``repair_timing`` to a 20 ps setup margin, since the
+  changed nets are timed on placement estimates until they are routed: on
+  the base 62 endpoints, 3 buffers and 19 cells resized, to +21.2 ps on those
+  estimates. Hold to a third of the flow's margin: 5 buffers.
+- **Global route of the changed nets.** The base ECO changes 5,284 nets
+  (882 of them by the repairs and 4,402 on cells beside a changed cell, whose
+  wires are removed so that pin access is drawn again). Incremental global
+  route of these was still in maze routing after 57 minutes of the second dry
+  run, which was stopped. The ECO now routes the whole design globally for
+  the guides, in 2 min 5 s without overflow, and detailed routing keeps the
+  wires that are left.
+
+.. code-block:: text
+
+   eco: before repair               setup -48.29 ps, hold +3.33 ps, tns -1453.31 ps (flow's slow and fast corners, extracted wires)
+   eco: 10 port buffers inserted    (the eight constant lane bits of out_vertex, scan_en, test_mode)
+   eco: 1 clock sink buffers inserted
+   [INFO RSZ-0034] Found 404 slew violations.
+   [INFO RSZ-0038] Inserted 339 buffers in 383 nets.
+   eco: 5 slew buffers inserted on 5 nets
+   [INFO RSZ-0094] Found 62 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   eco: 4402 nets on cells that touch changed cells
+   eco: 5284 nets changed, 4921 wires removed
+   [INFO GRT-0303] Global routing runtime = 00:02:05
+
+The base ECO's detailed routing (commit a5d883d, eight threads) was stopped
+by hand 38 minutes into its first pass, with 31,451 violations at 80 % of the
+die:
+
+.. code-block:: text
+
+   Completing 30% with 12922 violations.   elapsed time = 00:12:14
+   Completing 60% with 23257 violations.   elapsed time = 00:28:45
+   Completing 80% with 31451 violations.   elapsed time = 00:37:28
+
+The router redraws every worker region in its first pass, and with the wires
+of 4,921 nets removed across the crossbar's band it met about as many
+violations as the detailed routing of the whole design (33,462 after pass 0,
+section 4). At that rate the ECO would take about as long as the routing
+itself, 2 h 40 min, and it could not end within the session together with
+the sign-off runs; one router at a time also held the final revision's ECO,
+made up to its detailed routing in the same way, which was stopped as well.
+No ECO database exists. The finish stage was then run without the ECO
+(``PAU_ECO=0``) on both routed revisions, for section 8; it still renames the
+scan port buffers.
+
+The result decides the next attempt: the repairs move ahead of detailed
+routing (section 9), so that the ECO is left with few nets.
+
+8. Sign-off of both routed revisions, without the ECO
+=====================================================
+
+``signoff run --record`` on both configurations, on the routed layouts
+finished without the ECO (``6_final.odb`` of commit ca3bda9's finish stage,
+``PAU_ECO=0``, routed by the flow of commit f913601):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pau (not signed off): 22 passed; failed: power, ir, parasitics; open: slack, clocks, electrical
+   SIGNOFF FAIL pau_final (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The base's power, IR and parasitics checks failed only because their pending
+rows no longer had anything under them, and the final revision's slack and
+clocks checks because it had no pending rows for hold and clock slew; the
+rows are now updated (``signoff/pending``).
+
+.. table:: Sign-off of the routed layouts, without the ECO
+
+   ==========================  ====================================  ====================================
+   Item                        Base                                  Final
+   ==========================  ====================================  ====================================
+   Setup, func, SS             -48.3 ps, 108 endpoints, TNS -1.45 ns  -82.9 ps, 338 endpoints, TNS -7.49 ns
+   Worst setup path            u_crossbar.credit_count[61] to        u_crossbar.credit_count[21] to
+                               u_crossbar.bank_parent[365]           u_crossbar.bank_row[57]
+   Hold, FF (func and shift)   -8.6 ps, 47 endpoints, scan_in[5]     -6.0 ps, 6 endpoints, scan_in[10]
+   Hold, SS and TT             pass                                  pass
+   Slew over 0.32 ns           594 pins SS, 149 TT, 156 FF           343 pins SS, 93 TT, 85 FF
+   Clock slew, TT (<= 60 ps)   76.2 ps, reset synchronizer           83.1 ps, u_crossbar.bank_parent[240]
+   Parasitics                  0 of 66,225 nets without              pass
+   Power, bench workload, TT   111.0 mW (clock 14.1, macros 82.3)    111.5 mW (clock 14.3, macros 82.3)
+   Static IR drop              VDD 1.09 %, VSS 0.92 %                VDD 0.97 %, VSS 0.90 %
+   Routing, DRC, LVS           pass                                  pass
+   Frozen outline and pins     not applicable (reference)            pass, 0 changes
+   ==========================  ====================================  ====================================
+
+Power and IR drop rest on the SRAM's typical-only view and on sign-off's
+3 mW for each SRAM, so both are estimates. With the port buffers' names
+fixed, the base's hold miss shrank from -37.1 to -8.6 ps: the earlier figure
+was of nets timed without wires. Both hold misses are scan-in paths through
+a port buffer. The final revision's setup miss is the base's, larger: the
+same crossbar paths, from the credit counts to the bank selects.
+
+The project's own checks on the same layouts:
+
+.. code-block:: text
+
+   base:  clock_gating: 12451 flip-flops, 11215 behind a gate, 929 loading every cycle, 307 ungated enable with reason (PASS)
+   final: clock_gating: 12453 flip-flops, 11216 behind a gate, 929 loading every cycle, 308 ungated enable with reason (PASS)
+   base:  sram_hold_buffers: by cause: 57 at SRAM inputs, 1538 on scan paths, 7010 on functional paths (8605)
+   final: sram_hold_buffers: by cause: 43 at SRAM inputs, 1364 on scan paths, 6733 on functional paths (8140)
+   base:  slvt_share: PASS, SLVT 9.1 % of 65605 cells
+   final: slvt_share: PASS, SLVT 9.2 % of 70397 cells
+   base, final: scan shift: 16 of 16 chains pass
+   compare_pins: PASS 914 entries identical (pins and die area)
+   base:  clock_skew: clk register spread 74.3 ps (slow), 63.7 ps (fast), limit 50 ps: FAIL
+   final: clock_skew: clk register spread 85.7 ps (slow), 79.9 ps (fast), limit 50 ps: FAIL
+
+The final revision's registers of ``clk`` arrive between 513.4 and 599.1 ps
+at the slow corner with its extracted wires; its widest launch and capture
+pair is 60.7 ps apart, the core reset flip-flop to the ingress lane counters.
+The routed final revision is ``pau_final_routed_frozen.png``.
+
+9. Open
 =======
 
-- The final revision is at global route (section 3 settings) and is not
-  routed. One router takes about 30 GB, so the two revisions route one after
-  the other, about 2 h 40 min each.
-- The base is to be built again with the renamed scan port buffers, and the
-  ECO run on it, for the parasitics, power, IR, clock slew, slew, setup and hold items.
-- Clock skew on the routed base misses the aim of about 50 ps (74.3 ps).
-- Hold buffers: 8,605 on the routed base against the aim of 2,500, for the
-  cause given in ``clock_gating.rst``, section 3.
+- **Both revisions miss sign-off** on the routed layouts of section 8:
+  setup (-48.3 and -82.9 ps on the crossbar's bank selects), hold at the fast
+  corner on scan-in paths (-8.6 and -6.0 ps), slew (594 and 343 pins at SS)
+  and one clock pin each over 60 ps. The finish-stage ECO fixes them in its
+  dry runs, but its detailed routing costs as much as routing the design.
+- **Next attempt: the repairs ahead of detailed routing.** ``SLEW_MARGIN``
+  for the flow's ``repair_design`` at placement, after the tree and at global
+  route, so that the weak drivers of section 7 are sized before routing; the
+  clock-sink buffer at the clock-tree stage; a setup margin at global route
+  from the correlation now measured on both revisions (+30.0 and +30.3 ps at
+  global route against -48.3 and -82.9 ps routed); and the ECO left with the
+  few nets that remain, without removing the wires of neighbouring cells
+  unless pin access fails.
+- **Time.** From the floorplan, placement took 7 min, the tree 11 min and
+  global route 41 min for the final revision (section 1 runs), and each
+  detailed route takes 2 h 40 min to 3 h 10 min at about 30 GB, one at a
+  time; a rebuild of both revisions and their sign-off runs takes longer than
+  one working session.
+- **Clock skew** on the routed layouts misses the aim of about 50 ps (74.3 ps
+  base, 85.7 ps final, slow corner). The tree is balanced on placement
+  estimates, and the routed clock wires move the groups apart.
+- **Hold buffers:** 8,605 (base) and 8,140 (final) against the aim of 2,500,
+  for the cause given in ``clock_gating.rst``, section 3.
+- Hand-off views, the final drop's record and release 1.0 wait for signed-off
+  layouts.

@@ -46,6 +46,14 @@ without the 16 SRAMs (11,235.8 um2).
    grt-f913601           final     global rt.   +30.3   .        +15.0      0         .       10,784      closure.rst
    route-f913601         base      det. route   .       .        .          .         0       .           closure.rst
    route-f913601         base      sign-off     -48.3   -1,453   -37.1      .         0       .           closure.rst
+   route-f913601         final     det. route   .       .        .          .         0       .           closure.rst
+   eco-dry-a5d883d       base      ECO dry run  +10.8   0        +5.9       .         .       .           closure.rst
+   eco-dry-grt-inc       base      ECO dry run  .       .        .          .         .       .           closure.rst
+   eco-dry-grt-full      base      ECO dry run  +21.2   .        .          0         .       .           closure.rst
+   eco-a5d883d           base      ECO route    .       .        .          .         31,451  .           closure.rst
+   eco-ca3bda9           final     ECO          .       .        .          .         .       .           closure.rst
+   finish-ca3bda9        base      sign-off     -48.3   -1,453   -8.6       .         0       .           closure.rst
+   finish-ca3bda9        final     sign-off     -82.9   -7,489   -6.0       .         0       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -71,7 +79,16 @@ and its DRC figure is the router's count at 60 % of that pass. The
 with the layer capacities of ``flow/hooks/pre_global_route.tcl``. The
 sign-off row of ``route-f913601`` is without the finish-stage ECO; its
 parasitics check failed on 64 nets and its power and IR checks stopped
-(closure.rst, section 5).
+(closure.rst, section 5). The ECO dry runs stop at the ECO's detailed
+routing and give the flow's own slack on placement estimates for the changed
+nets: ``eco-dry-a5d883d`` is the first form of the ECO (no slew margin,
+incremental global route), ``eco-dry-grt-inc`` the second, stopped after 57
+minutes in incremental global route, and ``eco-dry-grt-full`` the third, with
+the whole design routed globally. ``eco-a5d883d`` was stopped in the first
+pass of its detailed routing, and its DRC figure is the router's count at
+80 % of that pass; ``eco-ca3bda9`` was made up to its detailed routing and
+stopped there, since one router runs at a time. The ``finish-ca3bda9`` rows
+are the routed layouts of ``route-f913601`` finished without the ECO.
 
 The records are listed below.
 
@@ -94,5 +111,6 @@ The records are listed below.
 
 The placed layouts of the first outline are ``pau_base_placed.png`` and
 ``pau_final_placed.png``, and the routed ones ``pau_base_routed.png`` and
-``pau_final_routed.png``. The routed base of the frozen outline
-(``route-f913601``) is ``pau_base_routed_frozen.png``.
+``pau_final_routed.png``. The routed base and final revisions of the
+frozen outline (``route-f913601``) are ``pau_base_routed_frozen.png`` and
+``pau_final_routed_frozen.png``.

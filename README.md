@@ -29,14 +29,17 @@ kept whole, buffered scan ports, a balanced clock tree and chains ordered by
 clock branch. The outline was then derived again from the gated netlist and
 frozen (runs/clock_gating.rst).
 
-In the frozen outline, detailed routing first stalled near 20,000 markers on
-M2 to M4. The flow now places at a target density of 0.55 and reserves more
-of M2 and M3 in global route (`flow/hooks/pre_global_route.tcl`), and the
-base revision routed to no violation in ten passes (runs/closure.rst). Its
-sign-off run is recorded below and in runs/signoff.csv. The final revision
-has reached global route with the same settings (no overflow, setup +30.3 ps,
-hold +15.0 ps) and is not routed yet: one routing run takes about 30 GB and
-2 h 40 min, so the two run one after the other.
+In the frozen outline both revisions are now routed to no router violation
+(runs/closure.rst, sections 4 and 6), with the same pins and outline
+(`make check-pins` and sign-off's frozen check pass). Their sign-off runs,
+finished without the ECO, fail on setup in the crossbar (-48.3 ps base,
+-82.9 ps final), hold on scan-in paths at the fast corner (-8.6 and -6.0 ps),
+slew on about a hundred nets of weak placement buffers, and one clock pin
+each; routing, DRC, LVS, parasitics, power, IR drop and the function checks
+pass (runs/closure.rst, section 8, and runs/signoff.csv). The finish-stage
+ECO repairs these in its dry runs, but its detailed routing redraws the
+whole design and costs as long as routing it, so it has not completed on
+either revision (runs/closure.rst, section 7).
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -48,56 +51,61 @@ the outline and pins never change.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the layout.
+Each figure names the run that made it and the commit of the layout. "Routed"
+is the layout of run route-f913601 (flow of commit f913601), finished without
+the ECO by the finish stage of commit ca3bda9; sign-off figures are from
+`signoff run --record` on it (runs/signoff.csv, runs/closure.rst section 8).
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | -48.3 ps (108 endpoints) | +30.3 ps at global route | base: signoff run on the routed layout (flow of f913601); final: global route, flow's own timing, f913601 |
-| Hold slack, fast corner | >= 0 | -37.1 ps (51 endpoints) | +15.0 ps at global route | as above |
-| Router markers, DRC, LVS | 0, pass | 0, pass, pass | not routed | base: signoff run, routing, drc and lvs checks |
-| Slew, capacitance, fanout, both modes | no pin over | 594 pins over slew at SS (worst 505 ps) | not routed | base: signoff run, electrical check |
-| Parasitics of every net | all | 64 nets without (scan port buffers' names) | not routed | base: signoff run, parasitics check |
-| Static IR drop per rail | <= 3 % | not measured (run stopped, see above) | not routed | signoff run, ir check; the first outline read 1.21 % (runs/route.rst) |
-| Power on the bench workload | reported | not measured (run stopped) | not routed | signoff run, power check; the first outline, ungated, read 116.9 mW |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | -48.3 ps (108 endpoints) | -82.9 ps (338 endpoints) | signoff run, routed |
+| Hold slack, fast corner | >= 0 | -8.6 ps (47 endpoints, scan-in) | -6.0 ps (6 endpoints, scan-in) | signoff run, routed |
+| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks, routed |
+| Slew, capacitance, fanout, both modes | no pin over | 594 pins over slew at SS (worst 505 ps) | 343 pins over slew at SS (worst 405 ps) | signoff run, electrical check, routed |
+| Clock slew, typical corner | <= 60 ps | 76.2 ps, one pin | 83.1 ps, one pin | signoff run, clocks check, routed |
+| Parasitics of every net | all | all | all | signoff run, parasitics check, routed |
+| Static IR drop per rail | <= 3 % | VDD 1.09 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check, routed (estimate: SRAM power is sign-off's 3 mW) |
+| Power on the bench workload | reported | 111.0 mW | 111.5 mW | signoff run, power check, routed, TT (estimate, as above) |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 9.1 % | 9.3 % at global route | make check-slvt, routed base; final global route of f2de5e9 |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 35.2 ps at global route (placement estimate) | make check-skew, routed base with its SPEF; final global route of f2de5e9 |
-| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating, routed base; final global route of f2de5e9 |
-| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,245 (43) at global route | make count-hold, routed base; final global route of f2de5e9 |
-| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 at global route | make check-scan, routed base; final global route of f2de5e9 |
+| SLVT share of cells | <= 25 % | 9.1 % | 9.2 % | make check-slvt, routed |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 85.7 ps | make check-skew, routed, with its SPEF |
+| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating, routed |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,140 (43) | make count-hold, routed |
+| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan, routed |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Pin positions, base against final | identical | | not run: final not routed | make check-pins |
+| Pin positions, base against final | identical | 914 entries identical | | make check-pins, routed |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
-| SIGNOFF PASS | required | no: FAIL (parasitics, clocks, electrical, power, ir), slack open | not run in the frozen outline | signoff run signoff/pau.toml, routed base |
+| SIGNOFF PASS | required | no: open slack, clocks, electrical | no: slack, clocks, electrical | signoff run signoff/pau.toml and signoff/pau_final.toml, routed |
 
 ## What is open
 
-- **Sign-off of the base.** The routed base (runs/closure.rst, section 5)
-  fails the parasitics check on the 64 nets of the scan port buffers, whose
-  names held brackets that sign-off's parasitics reader did not find; the
-  power and IR checks stopped on the same name. The scan stage now names them
-  without brackets, and the base is to be built again. The same run read 594
-  pins over the slew limit on placement's repair buffers, one clock pin over
-  the clock slew limit (76.2 ps against 60 ps), setup -48.3 ps on
-  the crossbar's bank selects and hold -37.1 ps on scan input paths. The
-  finish-stage ECO (`PAU_ECO=1`), which repairs them with extracted
-  parasitics, has not been run on this layout.
-- **The final revision** is at global route with the flow's settings and is
-  not routed. One routing run takes about 30 GB and 2 h 40 min, so the two
-  revisions route one after the other. Its pin, view and sign-off checks wait
-  for its layout.
-- **Clock skew.** 74.3 ps among the registers of `clk` on the routed base at
-  the slow corner, against about 50 ps. The tree is balanced with placement
-  estimates, and the routed clock wires moved the compaction unit's gated and
-  ungated groups apart.
-- **Hold buffers.** 8,605 on the routed base against the aim of 2,500. Most
-  sit on transfers without logic between registers on branches that part near
-  the root, where the 5 % derates on about 280 ps of uncommon clock path at
-  the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views** of the frozen outline are not built. The views in
-  `build/views` are of the first outline.
+- **Sign-off of both revisions.** The misses above are listed in
+  `signoff/pending` with their causes. Most slew pins are on placement's
+  BUFx2 and BUFx3 buffers whose own slew was 230 to 320 ps, so that the routed
+  wire took their loads over the limit; the clock pins over 60 ps are
+  registers that the tree clustered far from their leaf buffers; setup misses
+  on the crossbar's credit counts to its bank selects, where global route had
+  read +30 ps.
+- **The ECO.** `PAU_ECO=1` renames the old port buffers, buffers the far
+  clock sinks, repairs slew with a margin and on the extracted wires, then
+  setup and hold, and routes the changed nets again. Its detailed routing,
+  with about 4,900 nets' wires removed, met as many violations in its first
+  pass as the routing of the whole design, and was stopped
+  (runs/closure.rst, section 7). The next attempt moves these repairs ahead
+  of detailed routing, so that the ECO is left with few nets.
+- **Clock skew.** 74.3 ps (base) and 85.7 ps (final) among the registers of
+  `clk` on the routed layouts at the slow corner, against about 50 ps. The
+  tree is balanced with placement estimates, and the routed clock wires move
+  the groups apart.
+- **Hold buffers.** 8,605 (base) and 8,140 (final) against the aim of 2,500.
+  Most sit on transfers without logic between registers on branches that part
+  near the root, where the 5 % derates on about 280 ps of uncommon clock path
+  at the fast corner take about 28 ps (runs/clock_gating.rst).
+- **Hand-off views** of the frozen outline, the final drop's record and
+  release 1.0 wait for signed-off layouts. The views in `build/views` are of
+  the first outline.
 
 ## Verification
 
