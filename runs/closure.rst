@@ -329,6 +329,16 @@ No ECO database exists. The finish stage was then run without the ECO
 (``PAU_ECO=0``) on both routed revisions, for section 8; it still renames the
 scan port buffers.
 
+A fourth trial on the base, with the committed ECO but without removing the
+wires of nets on neighbouring cells, changed 882 nets and removed 519 wires.
+Its detailed routing had 7,778 violations at 50 % of its first pass after
+17 minutes (against 12,922 at that point with the neighbours' wires removed)
+and was stopped there (run ``eco-no-neighbours``). The smaller change roughly
+halves the router's first-pass work but still leaves a long route, and the
+pin access that the neighbours' rule guards (DRT-1231) was not reached. The
+same trial confirms the committed clock-sink rule on the base: one pin,
+79.2 ps at the slow corner.
+
 The result decides the next attempt: the repairs move ahead of detailed
 routing (section 9), so that the ECO is left with few nets.
 
@@ -415,7 +425,11 @@ The routed final revision is ``pau_final_routed_frozen.png``.
   global route 41 min for the final revision (section 1 runs), and each
   detailed route takes 2 h 40 min to 3 h 10 min at about 30 GB, one at a
   time; a rebuild of both revisions and their sign-off runs takes longer than
-  one working session.
+  one working session. Fewer threads do not let two routers share the
+  machine: the final revision's detailed routing on four threads held
+  19.9 GB at 40 % of its first pass, against 20.6 GB on eight, and took
+  13 min 56 s to get there, against 7 min 7 s (run ``drt-4-threads``, stopped
+  there).
 - **Clock skew** on the routed layouts misses the aim of about 50 ps (74.3 ps
   base, 85.7 ps final, slow corner). The tree is balanced on placement
   estimates, and the routed clock wires move the groups apart.

@@ -54,6 +54,8 @@ without the 16 SRAMs (11,235.8 um2).
    eco-ca3bda9           final     ECO          .       .        .          .         .       .           closure.rst
    finish-ca3bda9        base      sign-off     -48.3   -1,453   -8.6       .         0       .           closure.rst
    finish-ca3bda9        final     sign-off     -82.9   -7,489   -6.0       .         0       .           closure.rst
+   drt-4-threads         final     det. route   .       .        .          .         7,470   .           closure.rst
+   eco-no-neighbours     base      ECO route    .       .        .          .         7,778   .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -89,6 +91,12 @@ pass of its detailed routing, and its DRC figure is the router's count at
 80 % of that pass; ``eco-ca3bda9`` was made up to its detailed routing and
 stopped there, since one router runs at a time. The ``finish-ca3bda9`` rows
 are the routed layouts of ``route-f913601`` finished without the ECO.
+``drt-4-threads`` routed the final revision's global-route database again on
+four threads to measure the router's memory, and was stopped at 40 % of its
+first pass; its DRC figure is the router's count then.
+``eco-no-neighbours`` is the base ECO without removing the wires of nets on
+neighbouring cells, stopped at 50 % of the first pass of its detailed
+routing; its DRC figure is the router's count then.
 
 The records are listed below.
 
