@@ -60,6 +60,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $eco_dir/routed.spef
 }
 
+# Port budgets against sign-off's reference register (eco_port_budgets.tcl).
+source $::env(PAU_FLOW)/eco_port_budgets.tcl
+pau_port_budgets_adjust $::env(RESULTS_DIR)/6_1_fill.sdc
+
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -222,13 +226,45 @@ puts "eco: $slew_buffers slew buffers inserted on [dict size $loads_of] nets"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The changed nets are timed here on placement estimates and routed after.
-# The margin covers the detours of those new wires; the paths left alone
-# keep their extracted timing.
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# Detailed routing redraws every net from the new guides, not only the
+# changed ones (runs/closure.rst, section 10), so the margin covers both the
+# detours of the new wires and the change of the wires that are redrawn.
+# Before repair this view reads the routed base's worst setup slack as
+# sign-off does (-48.3 ps).
+repair_timing -setup -setup_margin 35 -repair_tns 100
 
 # Extracted parasitics leave less to cover than the flow's estimates, so hold
-# is repaired to a third of the flow's margin here, to keep the change small.
-repair_timing -hold -hold_margin [expr {$::env(PAU_HOLD_MARGIN) / 3.0}]
+# is repaired to two thirds of the flow's margin here, to keep the change
+# small. The functional constraints hold scan_en low, which leaves the scan
+# paths into SI pins untimed; sign-off's shift mode times them, so hold is
+# repaired a second time with the shift mode's constants.
+set hold_margin [expr {$::env(PAU_HOLD_MARGIN) * 2.0 / 3.0}]
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+puts "eco: hold with scan_en and test_mode high"
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -min
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The hold buffers on the input ports take setup slack from the same ports'
+# paths (to +9.1 ps on the base in the first trial), so setup is repaired
+# again, keeping the hold buffers, and hold checked once more in both modes.
+puts "eco: setup after the hold repair"
+report_worst_slack -max
+repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: after repair, before legalization and routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Only new and resized cells move. Cells moved by legalization lost the pin
 # access of their neighbours' wires in the first trial (DRT-1231).
@@ -269,42 +305,11 @@ dict for {name cell} $cells_after {
         }
     }
 }
-# The wires of nets on cells that touch a changed cell go too, since the
-# cell can block the pin access that those wires were drawn for.
-set halo [expr {$dbu / 2}]
-set bin  [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-}
-set beside 0
-dict for {name cell} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [$box yMin]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [$box yMax]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-            if {![dict exists $bins $bx,$by]} continue
-            foreach other [dict get $bins $bx,$by] {
-                set obox [$other getBBox]
-                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-                    if {![dict exists $changed [$net getName]]} {
-                        dict set changed [$net getName] 1
-                        incr beside
-                    }
-                }
-            }
-        }
-    }
-}
-puts "eco: $beside nets on cells that touch changed cells"
+# Only the changed nets lose their wires. Removing also the wires of nets on
+# cells that touch a changed cell (4,402 more nets on the routed base) gave
+# the router more violations in its first pass (12,922 against 7,778 at 30 %,
+# runs/closure.rst, section 7); a pin that loses its access is handled below
+# (DRT-1231).
 
 set destroyed 0
 foreach name [dict keys $changed] {
@@ -379,3 +384,6 @@ puts "eco: after repair, changed nets estimated from placement"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The stage's reports and SDC keep the flow's port budgets.
+pau_port_budgets_restore
