@@ -361,22 +361,22 @@ rows are now updated (``signoff/pending``).
 
 .. table:: Sign-off of the routed layouts, without the ECO
 
-   ==========================  ====================================  ====================================
-   Item                        Base                                  Final
-   ==========================  ====================================  ====================================
-   Setup, func, SS             -48.3 ps, 108 endpoints, TNS -1.45 ns  -82.9 ps, 338 endpoints, TNS -7.49 ns
-   Worst setup path            u_crossbar.credit_count[61] to        u_crossbar.credit_count[21] to
-                               u_crossbar.bank_parent[365]           u_crossbar.bank_row[57]
-   Hold, FF (func and shift)   -8.6 ps, 47 endpoints, scan_in[5]     -6.0 ps, 6 endpoints, scan_in[10]
-   Hold, SS and TT             pass                                  pass
-   Slew over 0.32 ns           594 pins SS, 149 TT, 156 FF           343 pins SS, 93 TT, 85 FF
-   Clock slew, TT (<= 60 ps)   76.2 ps, reset synchronizer           83.1 ps, u_crossbar.bank_parent[240]
-   Parasitics                  0 of 66,225 nets without              pass
-   Power, bench workload, TT   111.0 mW (clock 14.1, macros 82.3)    111.5 mW (clock 14.3, macros 82.3)
-   Static IR drop              VDD 1.09 %, VSS 0.92 %                VDD 0.97 %, VSS 0.90 %
-   Routing, DRC, LVS           pass                                  pass
-   Frozen outline and pins     not applicable (reference)            pass, 0 changes
-   ==========================  ====================================  ====================================
+   ==========================  ========================================  ========================================
+   Item                        Base                                      Final
+   ==========================  ========================================  ========================================
+   Setup, func, SS             -48.3 ps, 108 endpoints, TNS -1.45 ns      -82.9 ps, 338 endpoints, TNS -7.49 ns
+   Worst setup path            u_crossbar.credit_count[61] to            u_crossbar.credit_count[21] to
+                               u_crossbar.bank_parent[365]               u_crossbar.bank_row[57]
+   Hold, FF (func and shift)   -8.6 ps, 47 endpoints, scan_in[5]         -6.0 ps, 6 endpoints, scan_in[10]
+   Hold, SS and TT             pass                                      pass
+   Slew over 0.32 ns           594 pins SS, 149 TT, 156 FF               343 pins SS, 93 TT, 85 FF
+   Clock slew, TT (<= 60 ps)   76.2 ps, reset synchronizer               83.1 ps, u_crossbar.bank_parent[240]
+   Parasitics                  0 of 66,225 nets without                  pass
+   Power, bench workload, TT   111.0 mW (clock 14.1, macros 82.3)        111.5 mW (clock 14.3, macros 82.3)
+   Static IR drop              VDD 1.09 %, VSS 0.92 %                    VDD 0.97 %, VSS 0.90 %
+   Routing, DRC, LVS           pass                                      pass
+   Frozen outline and pins     not applicable (reference)                pass, 0 changes
+   ==========================  ========================================  ========================================
 
 Power and IR drop rest on the SRAM's typical-only view and on sign-off's
 3 mW for each SRAM, so both are estimates. With the port buffers' names
@@ -405,8 +405,69 @@ at the slow corner with its extracted wires; its widest launch and capture
 pair is 60.7 ps apart, the core reset flip-flop to the ingress lane counters.
 The routed final revision is ``pau_final_routed_frozen.png``.
 
-9. Open
-=======
+9. The ECO with sign-off's port reference
+=========================================
+
+**The router redraws every net.** The fourth trial of section 7 kept the
+wires of all but 519 nets, yet its detailed routing reported 7,778
+violations at 30 % of its first pass, against 7,787 at the same point of the
+routing of the whole design (section 4), and used as much memory (28.8 GB).
+The first pass rips up and routes every net of each worker region from the
+guides, so the wires that the ECO keeps save nothing, and an ECO costs one
+detailed route of the revision. Removing fewer wires does not shorten it.
+
+**Port budgets.** Sign-off's hold misses on the scan-in and req_vertex inputs
+(-8.6 ps, section 8) did not show in the ECO's own view (+3.8 and +12.5 ps on
+the same two paths). The constraints launch every input of ``clk`` from the
+register whose clock arrives nearest the mean (``at_mean_arrival``). Sign-off
+chooses it again on the routed tree, ``g_bank[6].u_bank.queue_word[158]`` at
+287.2 ps at FF. The flow's SDC keeps the register chosen at clock tree
+synthesis, ``u_ingress/pair_older[61]``, which arrives at 307.3 ps on the
+routed tree. The ECO now makes sign-off's choice again on its own timing and
+moves each port delay by the difference where that makes the check harder,
+plus 2 ps (``flow/eco_port_budgets.tcl``). On the base it chose the same
+register as sign-off (20.0 ps later at FF), and on the final revision too
+(``g_bank[4].u_bank.entry_row[4]``, 5.5 ps). The view before repair then
+reads sign-off's misses:
+
+.. table:: The ECO's view before repair against sign-off
+
+   ========  ===========  ===============  ==========  ==============
+   Revision  Setup, ECO   Setup, sign-off  Hold, ECO   Hold, sign-off
+   ========  ===========  ===============  ==========  ==============
+   Base      -48.29 ps    -48.3 ps         -10.61 ps   -8.6 ps
+   Final     -82.88 ps    -82.9 ps         -8.00 ps    -6.0 ps
+   ========  ===========  ===============  ==========  ==============
+
+**Repair.** Since the route is redrawn anyway, the setup margin went from 20
+to 35 ps, hold is repaired in both modes (shift times the scan paths into
+the SI pins, which the functional constants leave out), and setup is
+repaired again after hold, because the 372 hold buffers on the base's inputs
+took the worst setup slack from +35.5 to +9.1 ps. Commit cdc5dba:
+
+.. code-block:: text
+
+   port budgets: clk min at fast: the flow's reference u_ingress/pair_older[61]$_DFF_P_/CLK arrives +20.0 ps from g_bank[6].u_bank.queue_word[158]$_DFFE_PP_/CLK
+   [INFO RSZ-0034] Found 404 slew violations.
+   [INFO RSZ-0038] Inserted 339 buffers in 383 nets.
+   eco: 5 slew buffers inserted on 5 nets
+   [INFO RSZ-0094] Found 142 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 372 hold buffers.
+   eco: setup after the hold repair
+   worst slack max 9.10
+   [INFO RSZ-0051] Resized 14 instances: 5 up, 0 up match, 0 down, 9 VT
+   eco: after repair, before legalization and routing
+   worst slack max 35.07
+   worst slack min 10.00
+   eco: 1668 nets changed, 936 wires removed
+
+The final revision's ECO, made in the same way up to its routing with one
+setup pass, reached +14.97 ps setup and +10.01 ps hold (1,156 nets changed)
+and was stopped there, since one router at a time fits the machine and the
+base's went first.
+
+10. Open
+========
 
 - **Both revisions miss sign-off** on the routed layouts of section 8:
   setup (-48.3 and -82.9 ps on the crossbar's bank selects), hold at the fast

@@ -227,7 +227,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The changed nets are timed here on placement estimates and routed after.
 # Detailed routing redraws every net from the new guides, not only the
-# changed ones (runs/closure.rst, section 10), so the margin covers both the
+# changed ones (runs/closure.rst, section 9), so the margin covers both the
 # detours of the new wires and the change of the wires that are redrawn.
 # Before repair this view reads the routed base's worst setup slack as
 # sign-off does (-48.3 ps).
