@@ -557,9 +557,10 @@ from the routed databases, into ``build/views/pau`` and
    ========  ======================================  ==============================================
 
 The Liberty models are written by OpenSTA from the routed database, its SPEF
-and the functional SDC, with propagated clocks. Their arcs hold no derate and
-no port driver. The top therefore applies its own OCV to the model instance, at
-least the block's 5% on cells and nets, and drives the pins with its own cells.
+and the functional SDC, with propagated clocks. Their arcs hold no derate, no
+port driver and no output load. The top therefore applies its own OCV to the
+model instance, at least the block's 5% on cells and nets, and drives and loads
+the pins with its own cells and wires.
 
 ``make check-views REV=base`` (or ``final``) reads the views back in six
 sessions: the LEF against the DEF, the shift SDC on the netlist, and for each
@@ -575,6 +576,10 @@ outline pass:
 - The model has one clock-to-output table per output, so its early arrival
   differed by up to 130 ps from the block's own. Hold at the chip's registers
   behind the block's outputs should be checked with the netlist and SPEF.
+- The model has no wire between an output's last cell and its pin. Where that
+  wire is long, the arc misses the wire's share of the load, and
+  ``out_valid[0]`` of the final revision is 5.1 ps early at the fast corner
+  with 4 fF.
 - The model counts the clock insertion delay into the setup arcs of ``rst_n``
   and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
   asynchronous and must be timed at the top by their route to the pins only.

@@ -349,6 +349,50 @@ corners, 643 without a net (the clock tree's dummy loads among them) and
 SPEF serves both. The DEF was not checked against the netlist, and the GDS
 not at all.
 
+On the routed final revision every setup and hold arc agreed within 0.1 ps,
+and every clock-to-output arc was late: 11.3 to 12.6 ps at the slow corner and
+5.3 to 5.7 ps at the fast corner, in every group. The cause is the SDC's
+``set_load 4`` on the outputs. ``write_timing_model`` takes each output's
+arrival with that load, then adds the driver's delay from its own net alone
+to each load of the table, so a top that loads the pin counts the 4 fF twice.
+For ``out_parent[46]`` at the slow corner the block reads 644.8 ps, the output
+buffer 36.7 ps at 0.20 fF and 48.9 ps at 4.20 fF, and the model 657.2 ps, the
+block plus the 12.2 ps between the two. Models written with and without the
+derates, and with and without the reference pins of the port delays, were
+identical. The views script now also leaves ``set_load`` out of its copy of
+the SDC, and the views were written again into a scratch folder from the same
+database.
+
+.. code-block:: text
+
+   0.201   14.052   36.738  632.152 ^ output995/Y (BUFx2_ASAP7_75t_L)     no load
+   4.201   34.026   48.932  644.346 ^ output995/Y (BUFx2_ASAP7_75t_L)     set_load 4
+   check_views: FAIL egress late clk: out_parent[46] (rise) differs by 12.4 ps
+
+The largest late difference per group, the model minus the block, is given in
+the following table before and after the change.
+
+.. table:: Largest clock-to-output difference per group, ps
+
+   ==============  ===========  ===========  ===========  ===========
+   Group, clock    Before, SS   Before, FF   After, SS    After, FF
+   ==============  ===========  ===========  ===========  ===========
+   apb, pclk       11.3         5.3          -0.5         -0.5
+   egress, clk     12.4         5.7          -4.1         -5.1
+   ingress, clk    11.6         5.4          -2.1         -2.4
+   scan, clk       12.6         5.7          -0.4         -0.4
+   scan, pclk      11.3         5.3          -0.3         -0.3
+   ==============  ===========  ===========  ===========  ===========
+
+The slow corner passes. The fast corner fails on one arc, ``out_valid[0]``,
+5.1 ps early. Its output buffer stands about 84 um from the pin, and the
+9.2 fF wire between them takes 9.7 ps unloaded and 18.6 ps with the 4 fF
+load. The model has no wire between the driver and the pin, so it gives
+4.7 ps for that load where the block gives 9.6 ps. The other outputs with a
+long wire behind their buffer (``out_valid[1]``, ``out_valid[3]``,
+``req_ready[0]``) are 2.0 to 2.6 ps early, and every other output is within
+0.5 ps. The old views still fail the check as before.
+
 6. Base against final table
 ===========================
 

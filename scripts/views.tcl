@@ -58,11 +58,13 @@ if {![file exists $stem.spef]} {
 }
 read_spef $stem.spef
 
-# The model must not carry the SDC's port driver into its arcs, or a top that
-# drives the pins again counts it twice. set_drive 0 does not undo
-# set_driving_cell in OpenSTA, so the SDC is read from a copy without it.
+# The model must not carry the SDC's port driver or output load into its
+# arcs, or a top that drives and loads the pins again counts them twice.
+# write_timing_model takes each output's arrival at the set_load and adds the
+# table's load on top of it. Neither set_drive 0 nor set_load 0 undid the
+# SDC's line in OpenSTA, so the SDC is read from a copy without both.
 set source [open $::env(PAU_SDC)]
-regsub -all -line {^\s*set_driving_cell\M.*$} [read $source] "" constraints
+regsub -all -line {^\s*(set_driving_cell|set_load)\M.*$} [read $source] "" constraints
 close $source
 set channel [file tempfile model_sdc pau_model.sdc]
 puts $channel $constraints
