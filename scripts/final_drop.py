@@ -303,7 +303,11 @@ def liberty(signoff):
 def bank_loop(revision, odb, signoff, work, setup_worst):
     stem = os.path.abspath(os.path.join(work, revision, "loop"))
     env = {
-        "LOOP_ODB": os.path.abspath(odb),
+        # Sign-off times a flat copy of a hierarchical database, and its SPEF
+        # names the tree's nets under gated clocks (clknet_0_u_ingress/_1648_)
+        # as flat nets, which the hierarchical database does not find.
+        "LOOP_ODB": need(os.path.join(os.path.abspath(signoff), "layout", "final.odb"),
+                         "sign-off's flat layout"),
         "LOOP_SPEF": need(os.path.join(signoff, "parasitics", SLOW + ".spef"), "sign-off parasitics"),
         "LOOP_LIBERTY": " ".join(liberty(signoff)),
         "LOOP_SDC": os.path.join(ROOT, "constraints", "pau_func.sdc"),
