@@ -461,27 +461,67 @@ took the worst setup slack from +35.5 to +9.1 ps. Commit cdc5dba:
    worst slack min 10.00
    eco: 1668 nets changed, 936 wires removed
 
-The final revision's ECO, made in the same way up to its routing with one
-setup pass, reached +14.97 ps setup and +10.01 ps hold (1,156 nets changed)
-and was stopped there, since one router at a time fits the machine and the
-base's went first.
+**Routing of the base ECO.** The detailed routing began with fewer
+violations than the routing of the whole design (23,165 after the first pass
+against 33,462, and 5,510 after the second against 9,247), and then stopped
+in its third pass on two scan-enable pins that had no access point:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_bank\[2\].u_bank.sweep_row\[0\]$_SDFFE_PP0P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_bank\[5\].u_bank.entry_parent\[2\]$_DFFE_PP_/SE does not have access point
+   eco: attempt 1, wire of net7803 removed for g_bank\[2\].u_bank.sweep_row\[0\]$_SDFFE_PP0P_/SE
+   eco: attempt 1, wire of net7937 removed for g_bank\[5\].u_bank.entry_parent\[2\]$_DFFE_PP_/SE
+
+The ECO's second attempt starts the router's passes over, and its first
+pass again redrew every net (28,671 violations). At 1 h 45 min into the
+routing it had come no further than the first, so it could not end together
+with the finish stage and a sign-off run before the session closed, and it
+was stopped (run ``eco-cdc5dba``). No ECO database exists. Which of the
+ECO's new or moved cells took the two pins' access was not found.
+
+**Output buffers.** The final revision's views of section 8's layout failed
+the Liberty check at the fast corner on ``out_valid[0]`` (5.1 ps early),
+whose output buffer stands 84 um from its pin (runs/own_checks.rst,
+section 5). The ECO now moves every output buffer more than 20 um from its
+pin beside it (commit 397ae4b). The final revision's ECO with that step and
+the second setup pass, made up to its routing and stopped there (run
+``eco-397ae4b``), moved 12 buffers by 20 to 83 um and reached:
+
+.. code-block:: text
+
+   eco: output buffer output1055 of out_valid[0] moved 83.3 um to its pin
+   eco: 12 output buffers moved
+   [INFO RSZ-0094] Found 429 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 141 hold buffers.
+   eco: setup after the hold repair
+   worst slack max 14.97
+   eco: after repair, before legalization and routing
+   worst slack max 35.46
+   worst slack min 10.01
+   eco: 1190 nets changed, 795 wires removed
 
 10. Open
 ========
 
 - **Both revisions miss sign-off** on the routed layouts of section 8:
   setup (-48.3 and -82.9 ps on the crossbar's bank selects), hold at the fast
-  corner on scan-in paths (-8.6 and -6.0 ps), slew (594 and 343 pins at SS)
+  corner on input ports (-8.6 and -6.0 ps), slew (594 and 343 pins at SS)
   and one clock pin each over 60 ps. The finish-stage ECO fixes them in its
-  dry runs, but its detailed routing costs as much as routing the design.
-- **Next attempt: the repairs ahead of detailed routing.** ``SLEW_MARGIN``
-  for the flow's ``repair_design`` at placement, after the tree and at global
-  route, so that the weak drivers of section 7 are sized before routing; the
-  clock-sink buffer at the clock-tree stage; a setup margin at global route
-  from the correlation now measured on both revisions (+30.0 and +30.3 ps at
-  global route against -48.3 and -82.9 ps routed); and the ECO left with the
-  few nets that remain, without removing the wires of neighbouring cells
-  unless pin access fails.
+  own view, which now reads sign-off's misses, but its detailed routing
+  costs as much as routing the design and on the base met DRT-1231 in its
+  third pass (section 9). One revision's ECO with its sign-off run takes
+  about four hours.
+- **Next attempt.** The ECO's routing costs a whole routing run however few
+  nets it changes, so one revision's ECO is routed a session, the final
+  revision's first, with the output-buffer step of section 9, and the pins
+  that lose their access (DRT-1231) are traced to the ECO cell beside them.
+  Moving the repairs ahead of the flow's own detailed routing (``SLEW_MARGIN``
+  for ``repair_design``, a setup margin at global route from the correlation
+  now measured, +30.0 and +30.3 ps at global route against -48.3 and
+  -82.9 ps routed, and sign-off's port reference at global route) would make
+  the second routing run unneeded, but needs a rebuild of both revisions.
 - **Time.** From the floorplan, placement took 7 min, the tree 11 min and
   global route 41 min for the final revision (section 1 runs), and each
   detailed route takes 2 h 40 min to 3 h 10 min at about 30 GB, one at a

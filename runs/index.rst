@@ -56,6 +56,9 @@ without the 16 SRAMs (11,235.8 um2).
    finish-ca3bda9        final     sign-off     -82.9   -7,489   -6.0       .         0       .           closure.rst
    drt-4-threads         final     det. route   .       .        .          .         7,470   .           closure.rst
    eco-no-neighbours     base      ECO route    .       .        .          .         7,778   .           closure.rst
+   eco-cdc5dba           base      ECO          +35.1   0        +10.0      0         .       .           closure.rst
+   eco-cdc5dba           base      ECO route    .       .        .          .         11,023  .           closure.rst
+   eco-397ae4b           final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -97,6 +100,13 @@ first pass; its DRC figure is the router's count then.
 ``eco-no-neighbours`` is the base ECO without removing the wires of nets on
 neighbouring cells, stopped at 50 % of the first pass of its detailed
 routing; its DRC figure is the router's count then.
+The ``ECO`` rows of ``eco-cdc5dba`` and ``eco-397ae4b`` give the ECO's own
+view after its repairs and before its routing, with sign-off's port
+reference and the changed nets on placement estimates, and the global
+route's overflow. ``eco-cdc5dba`` stopped in its router's third pass on
+DRT-1231, routed again and was stopped by hand in the second attempt; its
+DRC figure is the router's count then. ``eco-397ae4b`` was stopped at its
+routing.
 
 The records are listed below.
 
@@ -113,7 +123,9 @@ The records are listed below.
   order, the second outline, and the clock tree and global route of both
   revisions in it.
 - ``closure.rst``: placement at 0.55, the layer capacities of global route,
-  detailed routing and sign-off in the frozen outline.
+  detailed routing and sign-off in the frozen outline, and the ECO.
+- ``final_drop.rst``: base against final on the routed layouts of the frozen
+  outline.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 

@@ -36,10 +36,17 @@ finished without the ECO, fail on setup in the crossbar (-48.3 ps base,
 -82.9 ps final), hold on scan-in paths at the fast corner (-8.6 and -6.0 ps),
 slew on about a hundred nets of weak placement buffers, and one clock pin
 each; routing, DRC, LVS, parasitics, power, IR drop and the function checks
-pass (runs/closure.rst, section 8, and runs/signoff.csv). The finish-stage
-ECO repairs these in its dry runs, but its detailed routing redraws the
-whole design and costs as long as routing it, so it has not completed on
-either revision (runs/closure.rst, section 7).
+pass (runs/closure.rst, section 8, and runs/signoff.csv).
+
+The finish-stage ECO (`PAU_ECO=1`) repairs these misses on the extracted
+wires. It now times the ports from the register that sign-off chooses on the
+routed tree, so that its view reads sign-off's setup and hold misses on both
+revisions, and it reaches +35.1 ps setup and +10.0 ps hold on the base and
++35.5 and +10.0 ps on the final revision before its routing. Its detailed
+routing redraws every net and costs a whole routing run. On the base it
+stopped in its third pass on two pins without an access point (DRT-1231),
+routed again and did not end within the session, so no ECO database exists
+yet (runs/closure.rst, section 9).
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -75,6 +82,7 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
 | Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,140 (43) | make count-hold, routed |
 | Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan, routed |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
+| Hand-off views read back | every step passes | not built (awaits the ECO layout) | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.1 ps early | make check-views, routed, without the ECO, 849b54c |
 | Pin positions, base against final | identical | 914 entries identical | | make check-pins, routed |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
 | SIGNOFF PASS | required | no: open slack, clocks, electrical | no: slack, clocks, electrical | signoff run signoff/pau.toml and signoff/pau_final.toml, routed |
@@ -88,13 +96,12 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
   registers that the tree clustered far from their leaf buffers; setup misses
   on the crossbar's credit counts to its bank selects, where global route had
   read +30 ps.
-- **The ECO.** `PAU_ECO=1` renames the old port buffers, buffers the far
-  clock sinks, repairs slew with a margin and on the extracted wires, then
-  setup and hold, and routes the changed nets again. Its detailed routing,
-  with about 4,900 nets' wires removed, met as many violations in its first
-  pass as the routing of the whole design, and was stopped
-  (runs/closure.rst, section 7). The next attempt moves these repairs ahead
-  of detailed routing, so that the ECO is left with few nets.
+- **The ECO's routing.** Made up to its routing, the ECO repairs every miss
+  above in its own view, which now agrees with sign-off's, but its detailed
+  routing takes as long as the routing of the design (2 h 40 min to 3 h
+  10 min, about 32 GB, one at a time) and on the base met pins without an
+  access point (DRT-1231) in its third pass. One revision's ECO and its
+  sign-off run fill most of a session.
 - **Clock skew.** 74.3 ps (base) and 85.7 ps (final) among the registers of
   `clk` on the routed layouts at the slow corner, against about 50 ps. The
   tree is balanced with placement estimates, and the routed clock wires move
@@ -103,9 +110,20 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views** of the frozen outline, the final drop's record and
-  release 1.0 wait for signed-off layouts. The views in `build/views` are of
-  the first outline.
+- **Hand-off views.** `make views` and `make check-views` run on the final
+  revision's routed layout, finished without the ECO. The LEF against the
+  DEF, the SDCs, both netlist and SPEF sessions and the slow Liberty view
+  pass. The fast Liberty view fails on one arc, `out_valid[0]` 5.1 ps early,
+  because its output buffer stands 84 um from its pin. The ECO now moves such
+  buffers to their pins (runs/own_checks.rst, section 5). The base's views
+  wait for its ECO layout.
+- **Final drop and release.** runs/final_drop.rst compares both revisions on
+  the layouts finished without the ECO, which are not signed off. Release 1.0
+  is not made. A `make signoff` from a clean checkout routes each revision,
+  and with the ECO would route each again, at about 3 h a routing run with
+  one router at a time, so it does not complete within one working session
+  of this machine. `PAU_ECO` stays 0 by default until an ECO layout has been
+  routed and signed off.
 
 ## Verification
 
