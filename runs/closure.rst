@@ -475,10 +475,11 @@ in its third pass on two scan-enable pins that had no access point:
    eco: attempt 1, wire of net7937 removed for g_bank\[5\].u_bank.entry_parent\[2\]$_DFFE_PP_/SE
 
 The ECO's second attempt starts the router's passes over, and its first
-pass again redrew every net (28,671 violations). At 1 h 45 min into the
-routing it had come no further than the first, so it could not end together
-with the finish stage and a sign-off run before the session closed, and it
-was stopped (run ``eco-cdc5dba``). No ECO database exists. Which of the
+pass again redrew every net (28,671 violations), and after its second pass
+it had 11,023, twice the first attempt's 5,510 at that point. It was stopped
+there, 3 h 05 min after the routing began, since it could not end together
+with the finish stage and a sign-off run before the session closed (run
+``eco-cdc5dba``). No ECO database exists. Which of the
 ECO's new or moved cells took the two pins' access was not found.
 
 **Output buffers.** The final revision's views of section 8's layout failed
