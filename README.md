@@ -82,7 +82,7 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
 | Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,140 (43) | make count-hold, routed |
 | Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan, routed |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Hand-off views read back | every step passes | not built (awaits the ECO layout) | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.1 ps early | make check-views, routed, without the ECO, 849b54c |
+| Hand-off views read back | every step passes | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.5 ps early | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.1 ps early | make check-views, routed, without the ECO, 849b54c |
 | Pin positions, base against final | identical | 914 entries identical | | make check-pins, routed |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
 | SIGNOFF PASS | required | no: open slack, clocks, electrical | no: slack, clocks, electrical | signoff run signoff/pau.toml and signoff/pau_final.toml, routed |
@@ -110,13 +110,13 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views.** `make views` and `make check-views` run on the final
-  revision's routed layout, finished without the ECO. The LEF against the
-  DEF, the SDCs, both netlist and SPEF sessions and the slow Liberty view
-  pass. The fast Liberty view fails on one arc, `out_valid[0]` 5.1 ps early,
-  because its output buffer stands 84 um from its pin. The ECO now moves such
-  buffers to their pins (runs/own_checks.rst, section 5). The base's views
-  wait for its ECO layout.
+- **Hand-off views.** `make views` and `make check-views` run on both
+  revisions' routed layouts, finished without the ECO. The LEF against the
+  DEF, the SDCs, both netlist and SPEF sessions and the slow Liberty views
+  pass. The fast Liberty views fail on one arc, `out_valid[0]`, 5.5 ps
+  (base) and 5.1 ps (final) early, because its output buffer stands about
+  84 um from its pin. The ECO now moves such buffers to their pins
+  (runs/own_checks.rst, section 5).
 - **Final drop and release.** runs/final_drop.rst compares both revisions on
   the layouts finished without the ECO, which are not signed off. Release 1.0
   is not made. A `make signoff` from a clean checkout routes each revision,
