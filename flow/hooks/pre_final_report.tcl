@@ -342,16 +342,16 @@ dict for {name cell} $cells_after {
         }
     }
 }
-# Only the changed nets lose their wires. Removing also the wires of nets on
-# cells that touch a changed cell (4,402 more nets on the routed base) gave
-# the router more violations in its first pass (12,922 against 7,778 at 30 %,
-# runs/closure.rst, section 7); a pin that loses its access is handled below
-# (DRT-1231).
-
+# Every signal net loses its wire, and detailed routing draws the whole
+# design as the flow's own stage does. The router redraws every net in its
+# first pass anyway (runs/closure.rst, section 9). With the unchanged nets'
+# wires kept, two scan-enable pins of the routed base lost their access
+# point in the third pass (DRT-1231) although no cell beside them had
+# changed, and the router started over. The flow's own routing, which keeps
+# no wire, never met DRT-1231.
 set destroyed 0
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -360,11 +360,8 @@ foreach name [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
 
-# Guides for the nets without wires come from a global route of the whole
-# design, as in the flow's own stage. Incremental global route, given the
-# 5,284 changed nets of the routed base, was still in maze routing after an
-# hour; the whole design takes about three minutes. Detailed routing keeps
-# the wires that are left and routes the nets that have none.
+# Guides come from a global route of the whole design, as in the flow's own
+# stage.
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
