@@ -479,8 +479,15 @@ pass again redrew every net (28,671 violations), and after its second pass
 it had 11,023, twice the first attempt's 5,510 at that point. It was stopped
 there, 3 h 05 min after the routing began, since it could not end together
 with the finish stage and a sign-off run before the session closed (run
-``eco-cdc5dba``). No ECO database exists. Which of the
-ECO's new or moved cells took the two pins' access was not found.
+``eco-cdc5dba``). No ECO database exists.
+
+A dry run of the ECO of commit 397ae4b on the routed base, stopped at its
+routing (run ``eco-dry-397ae4b``), changed no cell within 3 um of either pin
+in its row or the rows above and below; only the fill cells there were
+removed. Since the first pass
+redraws every net anyway, the ECO now removes every signal wire before its
+routing, which then starts as the flow's own did (commit a87a784). That form
+has not been routed.
 
 **Output buffers.** The final revision's views of section 8's layout failed
 the Liberty check at the fast corner on ``out_valid[0]`` (5.1 ps early),

@@ -59,6 +59,7 @@ without the 16 SRAMs (11,235.8 um2).
    eco-cdc5dba           base      ECO          +35.1   0        +10.0      0         .       .           closure.rst
    eco-cdc5dba           base      ECO route    .       .        .          .         11,023  .           closure.rst
    eco-397ae4b           final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
+   eco-dry-397ae4b       base      ECO dry run  .       .        .          0         .       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
