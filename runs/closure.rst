@@ -484,10 +484,9 @@ with the finish stage and a sign-off run before the session closed (run
 A dry run of the ECO of commit 397ae4b on the routed base, stopped at its
 routing (run ``eco-dry-397ae4b``), changed no cell within 3 um of either pin
 in its row or the rows above and below; only the fill cells there were
-removed. Since the first pass
-redraws every net anyway, the ECO now removes every signal wire before its
-routing, which then starts as the flow's own did (commit a87a784). That form
-has not been routed.
+removed. Since the first pass redraws every net anyway, the ECO now removes
+every signal wire before its routing, which then starts as the flow's own
+did (commit a87a784). That form has not been routed.
 
 **Output buffers.** The final revision's views of section 8's layout failed
 the Liberty check at the fast corner on ``out_valid[0]`` (5.1 ps early),
