@@ -24,8 +24,8 @@ Every register group that shares a load enable is clock-gated, and the
 registers of ``clk`` are balanced on one tree.
 
 Each figure in these notes names the run that made it. Most come from the
-layouts of the frozen outline at global route, and the sign-off of the routed
-layouts will replace them.
+routed layouts of the frozen outline, finished without the ECO, which are not
+signed off.
 
 2. Revisions
 ============
@@ -106,79 +106,83 @@ input port to an output port. The winners of vertex ``v`` always leave on lane
 each lane on its own. An uncontended winner transfers at egress 9 cycles after
 its request, and every lane can transfer in every cycle.
 
-3.2 Budgets as met at global route
-----------------------------------
+3.2 Budgets as met on the routed layouts
+----------------------------------------
 
 The slack of each port group against its budget was measured with OpenSTA on
-the global-route databases of the frozen outline, one corner a session, with
-the mode's SDC, propagated clocks and global-route parasitics. Setup slack is
-the time that the block leaves beyond the budget, and hold slack the margin
-left when inputs change at the edge and outputs are captured at it (minimum
-delay 0). These figures are estimates and will be replaced by those of
-``signoff run`` with extracted parasitics, which also gives the typical corner.
-The functional mode of the base revision is given in the following table, in
-ps.
+the routed layouts of the frozen outline, finished without the ECO (run
+route-f913601, finish stage of commit ca3bda9), one corner a session, with the
+mode's SDC, propagated clocks and the flow's extracted parasitics. These
+layouts are not signed off, and the figures will change with the ECO. Setup
+slack is the time that the block leaves beyond the budget, and hold slack the
+margin left when inputs change at the edge and outputs are captured at it
+(minimum delay 0). The figures do not include the typical corner. The
+functional mode of the base revision is given in the following table, in ps.
 
-.. table:: Port slack, functional mode, base revision at global route
+.. table:: Port slack, functional mode, routed base revision
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     47.5      330.0     39.4     2.9
-   ``req_ready``            555     312.3     410.2     131.2    71.4
-   Egress outputs           500     134.0     348.7     82.7     37.8
-   ``out_ready``            555     66.1      268.3     79.3     25.9
-   APB inputs               5,000   4,668.8   4,817.8   56.5     18.6
-   APB outputs              5,000   4,785.6   4,883.9   89.9     41.4
-   ``scan_in[14:0]``        555.5   206.3     368.4     2.2      3.0
-   ``scan_out[14:0]``       555.5   265.9     377.3     131.1    63.7
-   ``scan_in[15]``          5,000   4,796.2   4,875.0   53.3     29.4
-   ``scan_out[15]``         5,000   4,733.0   4,829.8   194.8    111.3
+   Ingress inputs           445     69.2      347.4     16.5     -7.5
+   ``req_ready``            555     313.8     414.6     122.5    65.6
+   Egress outputs           500     161.7     352.3     71.0     32.0
+   ``out_ready``            555     138.3     310.1     15.3     -1.6
+   APB inputs               5,000   4,681.5   4,824.0   53.1     16.2
+   APB outputs              5,000   4,827.1   4,894.3   86.9     40.2
+   ``scan_in[14:0]``        555.5   226.7     381.3     17.4     -8.6
+   ``scan_out[14:0]``       555.5   292.5     396.3     99.2     46.0
+   ``scan_in[15]``          5,000   4,814.1   4,882.7   41.8     23.7
+   ``scan_out[15]``         5,000   4,762.8   4,852.5   168.6    93.3
    =======================  ======  ========  ========  =======  =======
 
 The functional mode of the final revision is given in the following table, in
 ps.
 
-.. table:: Port slack, functional mode, final revision at global route
+.. table:: Port slack, functional mode, routed final revision
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     25.5      333.5     62.8     17.0
-   ``req_ready``            555     314.1     414.0     123.6    66.4
-   Egress outputs           500     162.3     354.6     82.4     36.7
-   ``out_ready``            555     33.9      270.5     79.9     26.7
-   APB inputs               5,000   4,643.6   4,800.1   55.7     18.4
-   APB outputs              5,000   4,820.4   4,890.6   87.6     40.3
-   ``scan_in[14:0]``        555.5   206.8     356.2     23.9     17.4
-   ``scan_out[14:0]``       555.5   263.4     373.2     140.3    65.4
-   ``scan_in[15]``          5,000   4,797.0   4,875.8   52.1     28.1
-   ``scan_out[15]``         5,000   4,745.0   4,839.6   184.7    103.6
+   Ingress inputs           445     51.5      335.0     27.0     -4.4
+   ``req_ready``            555     284.0     372.5     128.3    69.2
+   Egress outputs           500     150.1     345.4     70.6     31.9
+   ``out_ready``            555     140.6     321.0     25.6     4.5
+   APB inputs               5,000   4,659.8   4,807.8   54.0     17.7
+   APB outputs              5,000   4,818.7   4,895.1   87.0     40.0
+   ``scan_in[14:0]``        555.5   202.9     380.8     1.5      -6.0
+   ``scan_out[14:0]``       555.5   308.9     410.1     103.2    48.5
+   ``scan_in[15]``          5,000   4,840.9   4,905.3   24.6     5.6
+   ``scan_out[15]``         5,000   4,783.3   4,868.3   150.1    80.7
    =======================  ======  ========  ========  =======  =======
 
-The worst setup paths of the ingress inputs and of ``out_ready`` end at the
-enables of clock gates, which the tree reaches 100 ps or more before the
-registers. The scan ports in the shift mode are given in the following table.
-They were timed with the ``scan_en`` case removed, because OpenSTA stops the
-clock at every gate whose test enable is held at 1.
+The negative hold figures at FF on the ingress inputs, ``out_ready`` (base)
+and ``scan_in[14:0]`` are the hold misses of sign-off on these layouts. The
+flow's hold repair timed the inputs from the register that the constraints
+chose at clock tree synthesis, which arrives 20.0 ps (base) and 5.5 ps
+(final) later at FF than the register nearest the routed tree's mean. The
+finish-stage ECO repairs them, but it has not yet been routed. The scan ports
+in the shift mode are given in the following table. They were timed with the
+``scan_en`` case removed, because OpenSTA stops the clock at every gate whose
+test enable is held at 1.
 
-.. table:: Scan port slack, shift mode at global route
+.. table:: Scan port slack, shift mode, routed layouts
 
    ========  ====================  ======  ========  ========  =======  =======
    Revision  Ports                 Budget  Setup SS  Setup FF  Hold SS  Hold FF
    ========  ====================  ======  ========  ========  =======  =======
-   Base      ``scan_in[14:0]``     5,000   4,656.6   4,812.7   5.7      7.5
-   Base      ``scan_out[14:0]``    5,000   4,704.5   4,822.1   127.6    59.2
-   Base      ``scan_in[15]``       5,000   4,797.7   4,870.9   58.4     35.8
-   Base      ``scan_out[15]``      5,000   4,731.5   4,833.9   189.7    104.9
-   Final     ``scan_in[14:0]``     5,000   4,656.6   4,801.3   28.3     19.4
-   Final     ``scan_out[14:0]``    5,000   4,702.6   4,817.1   135.9    63.4
-   Final     ``scan_in[15]``       5,000   4,796.8   4,870.4   58.3     35.5
-   Final     ``scan_out[15]``      5,000   4,745.2   4,845.0   178.5    96.3
+   Base      ``scan_in[14:0]``     5,000   4,655.2   4,814.9   37.8     6.5
+   Base      ``scan_out[14:0]``    5,000   4,753.0   4,851.7   78.7     30.9
+   Base      ``scan_in[15]``       5,000   4,814.4   4,878.7   48.3     30.2
+   Base      ``scan_out[15]``      5,000   4,762.5   4,856.5   162.1    86.8
+   Final     ``scan_in[14:0]``     5,000   4,642.0   4,816.2   17.3     4.4
+   Final     ``scan_out[14:0]``    5,000   4,758.8   4,863.6   87.4     38.2
+   Final     ``scan_in[15]``       5,000   4,840.3   4,900.7   31.7     12.6
+   Final     ``scan_out[15]``      5,000   4,784.0   4,872.8   143.0    73.7
    ========  ====================  ======  ========  ========  =======  =======
 
 In the shift mode every other port had at least 4.3 ns of setup slack, and at
-least 7.4 ps (base) and 19.0 ps (final) of hold slack.
+least 7.6 ps (base) and 6.0 ps (final) of hold slack.
 
 4. Clocks
 =========
@@ -202,54 +206,47 @@ SRAM clocks are aimed about 35 ps ahead of the registers on purpose. ``pclk``
 drives the 76 flip-flops of the APB bridge and its reset synchronizer through a
 small tree of its own.
 
-The clock arrivals were measured by ``make check-skew`` on the global-route
-databases of the frozen outline, one mode and corner a session, with placement
-parasitic estimates. Each figure is the late rising arrival at a register's
-clock pin with the SDC's derates, counted from the clock pin of the block. The
-ingress and egress units hold the port registers of ``clk`` (lane buffers,
-``req_ready`` and the egress buffers) together with their other registers, and
-the APB bridge holds those of ``pclk``. The arrivals of ``clk`` are given in
-the following table, in ps.
+The clock arrivals were measured by ``make check-skew`` on the routed layouts
+of the frozen outline, finished without the ECO (run route-f913601), one
+mode and corner a session, with the flow's extracted parasitics. Each figure
+is the late rising arrival at a register's clock pin with the SDC's derates,
+counted from the clock pin of the block. The ingress and egress units hold
+the port registers of ``clk`` (lane buffers, ``req_ready`` and the egress
+buffers) together with their other registers, and the APB bridge holds those
+of ``pclk``. Both modes use the same tree, and every gate is open in the
+shift mode, so both modes gave the same figures. The arrivals of ``clk`` are
+given in the following table, in ps.
 
-.. table:: Arrival of ``clk``, ``make check-skew`` at global route
+.. table:: Arrival of ``clk``, ``make check-skew``, routed layouts, both modes
 
-   ========  =====  ======  =====  ===============  ======  ===============  ===============
-   Revision  Mode   Corner  Mean   All registers    Spread  Ingress unit     Egress unit
-   ========  =====  ======  =====  ===============  ======  ===============  ===============
-   Base      func   SS      568.6  553.3 to 585.7   32.4    554.8 to 581.0   560.1 to 582.0
-   Base      func   FF      329.3  318.6 to 342.4   23.8    323.5 to 340.1   327.4 to 338.4
-   Base      shift  SS      568.6  553.3 to 585.7   32.4    554.8 to 581.0   560.1 to 582.0
-   Base      shift  FF      329.3  318.6 to 342.4   23.8    323.5 to 340.1   327.4 to 338.4
-   Final     func   SS      554.7  537.8 to 573.2   35.3    544.8 to 564.5   541.8 to 568.4
-   Final     func   FF      321.8  309.3 to 338.4   29.1    316.5 to 332.4   316.5 to 333.0
-   Final     shift  SS      554.7  537.8 to 573.2   35.3    544.8 to 564.5   541.8 to 568.4
-   Final     shift  FF      321.8  309.3 to 338.4   29.1    316.5 to 332.4   316.5 to 333.0
-   ========  =====  ======  =====  ===============  ======  ===============  ===============
+   ========  ======  =====  ===============  ======  ===============  ===============
+   Revision  Corner  Mean   All registers    Spread  Ingress unit     Egress unit
+   ========  ======  =====  ===============  ======  ===============  ===============
+   Base      SS      563.0  532.9 to 607.3   74.3    546.8 to 591.3   532.9 to 579.9
+   Base      FF      332.6  310.5 to 374.2   63.7    330.9 to 356.3   317.3 to 347.4
+   Final     SS      542.9  513.4 to 599.1   85.7    543.3 to 599.1   515.6 to 550.2
+   Final     FF      319.9  299.5 to 379.4   79.9    318.7 to 379.4   306.0 to 323.0
+   ========  ======  =====  ===============  ======  ===============  ===============
 
 The arrivals of ``pclk`` are given in the following table, in ps.
 
-.. table:: Arrival of ``pclk``, ``make check-skew`` at global route
+.. table:: Arrival of ``pclk``, ``make check-skew``, routed layouts, both modes
 
-   ========  =====  ======  =====  ===============  ======  ===============
-   Revision  Mode   Corner  Mean   All registers    Spread  APB bridge
-   ========  =====  ======  =====  ===============  ======  ===============
-   Base      func   SS      190.7  190.1 to 191.3   1.3     190.1 to 191.3
-   Base      func   FF      106.1  105.0 to 111.7   6.6     105.0 to 111.6
-   Base      shift  SS      190.7  190.1 to 191.3   1.3     190.1 to 191.3
-   Base      shift  FF      106.1  105.0 to 111.7   6.6     105.0 to 111.6
-   Final     func   SS      191.6  190.0 to 193.0   3.0     190.0 to 193.0
-   Final     func   FF      106.6  105.0 to 112.0   7.0     105.0 to 111.8
-   Final     shift  SS      191.6  190.0 to 193.0   3.0     190.0 to 193.0
-   Final     shift  FF      106.6  105.0 to 112.0   7.0     105.0 to 111.8
-   ========  =====  ======  =====  ===============  ======  ===============
+   ========  ======  =====  ===============  ======  ===============
+   Revision  Corner  Mean   All registers    Spread  APB bridge
+   ========  ======  =====  ===============  ======  ===============
+   Base      SS      186.3  185.2 to 187.4   2.2     185.2 to 187.4
+   Base      FF      104.6  102.9 to 109.1   6.1     102.9 to 109.1
+   Final     SS      186.0  185.0 to 187.2   2.2     185.0 to 187.0
+   Final     FF      104.2  102.6 to 109.4   6.8     102.6 to 109.1
+   ========  ======  =====  ===============  ======  ===============
 
-Both modes use the same tree, and every gate is open in the shift mode, so the
-shift rows equal the functional ones. The registers of the ingress and egress
-units, port registers included, lie within 14 ps of the mean of ``clk`` at the
-slow corner and 12 ps at the fast corner, and those of the APB bridge within 6
-ps of the mean of ``pclk``. The sign-off's ``clocks`` check measures the skew
-of the port registers alone, with extracted parasitics, against a limit of 5%
-of the period.
+The spread of ``clk`` misses the design plan's aim of about 50 ps. The tree
+was balanced on placement estimates, and the routed clock wires moved the
+groups apart, most in the ingress unit of the final revision. The sign-off's
+``clocks`` check measures the skew of the port registers alone, with its own
+extracted parasitics, against a limit of 5% of the period, and passed on
+both layouts.
 
 5. Resets
 =========
@@ -381,8 +378,8 @@ lengths are those of ``make check-scan`` on the placed, gated base database,
 which passed all 16 chains (run record "Own checks on deliberate faults",
 section 2). ``make check-skew`` counts 12,375 flip-flops on ``clk`` in the
 global-route database, which is 15 chains of 825. The final revision has
-12,377 on ``clk``, and its chain lengths will be given by ``make check-scan``
-on its routed database.
+12,377 on ``clk``, in 13 chains of 825 and two of 826, as ``make check-scan``
+traced them on its routed database.
 
 The test pins are held as given in the following table in each mode.
 
@@ -508,10 +505,9 @@ supply pins, which is 21 mV at the typical corner (0.7 V) where the drop is
 analysed, with each SRAM taken at 3 mW. The chip's drop above those pins adds
 to the block's, so the chip's own budget must leave room for these 3%. The
 measured figures are given in the following table. They come from ``signoff
-run`` on the routed layouts of the first outline (run record "Detailed
-routing, ECO and first sign-off", section 7), which had a core of 264.762 x
-154.440 um and the same strap pattern. They will be replaced by the sign-off of
-the frozen outline.
+run`` on the routed layouts of the frozen outline, finished without the ECO
+(run route-f913601, record "Closure", section 8). The layouts are not signed
+off, and the ECO will add a few hundred buffers.
 
 .. table:: Static drop and power
 
@@ -519,12 +515,9 @@ the frozen outline.
    Item                                      Base                   Final
    ========================================  =====================  =====================
    Limit per rail                            3% (21 mV)             3% (21 mV)
-   VDD drop, measured at sign-off,           1.21% (8.46 mV)        1.21% (8.44 mV)
-   first outline
-   VSS drop, measured at sign-off,           0.77% (5.41 mV)        0.94% (6.60 mV)
-   first outline
-   Power, bench workload at TT,              116.9 mW               117.5 mW
-   first outline
+   VDD drop, measured at sign-off            1.09% (7.60 mV)        0.97% (6.80 mV)
+   VSS drop, measured at sign-off            0.92% (6.46 mV)        0.90% (6.28 mV)
+   Power, bench workload at TT               111.0 mW               111.5 mW
    Of which SRAMs                            82.3 mW                82.3 mW
    ========================================  =====================  =====================
 
@@ -578,15 +571,18 @@ outline pass:
   behind the block's outputs should be checked with the netlist and SPEF.
 - The model has no wire between an output's last cell and its pin. Where that
   wire is long, the arc misses the wire's share of the load, and
-  ``out_valid[0]`` of the final revision is 5.1 ps early at the fast corner
-  with 4 fF.
+  ``out_valid[0]`` is 5.5 ps (base) and 5.1 ps (final) early at the fast
+  corner with 4 fF on the routed layouts without the ECO. The ECO moves such
+  output buffers to their pins.
 - The model counts the clock insertion delay into the setup arcs of ``rst_n``
   and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
   asynchronous and must be timed at the top by their route to the pins only.
 
-The views in ``build/views/pau`` are those of the first outline and must not be
-used. The views of the frozen outline will be made once both revisions are
-routed, and checked by ``make check-views``.
+``make views`` was run on both routed layouts of the frozen outline, finished
+without the ECO, and ``make check-views`` passed every step on them except the
+fast Liberty check, which failed on the ``out_valid[0]`` arc above. These views
+are of layouts that are not signed off, and must be made again from the
+signed-off databases before use.
 
 13. Estimates
 =============
@@ -603,14 +599,12 @@ sign-off or with the real memory:
   DRC and LVS take it as a black box, and its power is the specification's
   3 mW. The chip must merge the real memory's layout into the empty cells and
   confirm that its size, pins and obstructions match the abstract.
-- Port slack (section 3.2) rests on global-route parasitics, and clock arrival
-  (section 4) on placement estimates. Both will be measured again on the routed
-  layouts with extracted parasitics, by ``signoff run`` (which adds the typical
-  corner) and by ``make check-skew`` with ``SPEF=``.
-- Static drop and power (section 11) are those of the first outline, and the
-  power of the SRAMs is what Liberty and the specification's 3 mW state.
-- The chain lengths of the final revision await ``make check-scan`` on its
-  routed database.
+- Port slack (section 3.2), clock arrival (section 4), static drop and power
+  (section 11) are measured on the routed layouts finished without the ECO,
+  which are not signed off. The ECO's repairs will change them.
+- Static drop and power take the power of the SRAMs from the specification's
+  3 mW each.
 
-Neither revision is signed off. Both stand at global route in the frozen
-outline, and the sign-off of their routed layouts is still to be run.
+Neither revision is signed off. Both are routed in the frozen outline, and
+their sign-off runs fail on setup in the crossbar, hold at the input ports,
+slew and one clock pin each (README, "What is open").
