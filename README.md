@@ -33,7 +33,7 @@ In the frozen outline both revisions are now routed to no router violation
 (runs/closure.rst, sections 4 and 6), with the same pins and outline
 (`make check-pins` and sign-off's frozen check pass). Their sign-off runs,
 finished without the ECO, fail on setup in the crossbar (-48.3 ps base,
--82.9 ps final), hold on scan-in paths at the fast corner (-8.6 and -6.0 ps),
+-82.9 ps final), hold on input ports at the fast corner (-8.6 and -6.0 ps),
 slew on about a hundred nets of weak placement buffers, and one clock pin
 each; routing, DRC, LVS, parasitics, power, IR drop and the function checks
 pass (runs/closure.rst, section 8, and runs/signoff.csv).
@@ -46,7 +46,9 @@ revisions, and it reaches +35.1 ps setup and +10.0 ps hold on the base and
 routing redraws every net and costs a whole routing run. On the base it
 stopped in its third pass on two pins without an access point (DRT-1231),
 routed again and did not end within the session, so no ECO database exists
-yet (runs/closure.rst, section 9).
+yet (runs/closure.rst, section 9). The ECO now removes every signal wire
+before its routing, as the flow's own routing starts, and moves output
+buffers to their pins; that form has not been routed.
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -95,7 +97,9 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
   wire took their loads over the limit; the clock pins over 60 ps are
   registers that the tree clustered far from their leaf buffers; setup misses
   on the crossbar's credit counts to its bank selects, where global route had
-  read +30 ps.
+  read +30 ps; hold misses at the input ports, which the flow timed from the
+  register that the constraints chose at clock tree synthesis, 20.0 ps (base)
+  and 5.5 ps (final) later at FF than the one sign-off chooses.
 - **The ECO's routing.** Made up to its routing, the ECO repairs every miss
   above in its own view, which now agrees with sign-off's, but its detailed
   routing takes as long as the routing of the design (2 h 40 min to 3 h
