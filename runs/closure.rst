@@ -486,7 +486,12 @@ routing (run ``eco-dry-397ae4b``), changed no cell within 3 um of either pin
 in its row or the rows above and below; only the fill cells there were
 removed. Since the first pass redraws every net anyway, the ECO now removes
 every signal wire before its routing, which then starts as the flow's own
-did (commit a87a784). That form has not been routed.
+did (commit a87a784). That form was started on the final revision (run
+``eco-a87a784``): 70,999 wires removed, global route in 1 min 43 s without
+overflow, and a first routing pass like the flow's own (31,024 violations
+against 32,312, and 24,168 against 25,041 at 30 % of the second pass). It
+was stopped there, 57 min into its routing, so that the session could close
+between runs, and met no DRT-1231 until then.
 
 **Output buffers.** The final revision's views of section 8's layout failed
 the Liberty check at the fast corner on ``out_valid[0]`` (5.1 ps early),

@@ -60,6 +60,7 @@ without the 16 SRAMs (11,235.8 um2).
    eco-cdc5dba           base      ECO route    .       .        .          .         11,023  .           closure.rst
    eco-397ae4b           final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
    eco-dry-397ae4b       base      ECO dry run  .       .        .          0         .       .           closure.rst
+   eco-a87a784           final     ECO route    +35.5   0        +10.0      0         24,168  .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -107,7 +108,9 @@ reference and the changed nets on placement estimates, and the global
 route's overflow. ``eco-cdc5dba`` stopped in its router's third pass on
 DRT-1231, routed again and was stopped by hand in the second attempt; its
 DRC figure is the router's count then. ``eco-397ae4b`` was stopped at its
-routing.
+routing. ``eco-a87a784`` routes with every signal wire removed and was
+stopped at 30 % of its second pass; its DRC figure is the router's count
+then.
 
 The records are listed below.
 

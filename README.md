@@ -48,7 +48,8 @@ stopped in its third pass on two pins without an access point (DRT-1231),
 routed again and did not end within the session, so no ECO database exists
 yet (runs/closure.rst, section 9). The ECO now removes every signal wire
 before its routing, as the flow's own routing starts, and moves output
-buffers to their pins; that form has not been routed.
+buffers to their pins. On the final revision that form routed its first pass
+like the flow's own and was stopped in its second for time.
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
