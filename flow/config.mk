@@ -130,6 +130,7 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/pre_final_report.tcl
 export PAU_ECO              ?= 0
 
 # The finish stage erases the other stages' variables, so the ECO takes its
-# margin and cell list under names of its own.
+# margin, cell list and fill cells under names of its own.
 export PAU_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export PAU_DONT_USE          = $(DONT_USE_CELLS)
+export PAU_FILL_CELLS        = $(FILL_CELLS)

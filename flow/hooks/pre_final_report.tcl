@@ -34,7 +34,7 @@ if {[env_var_equals PAU_ECO 0]} {
     puts "eco: skipped, PAU_ECO is 0"
     return
 }
-foreach name {PAU_DONT_USE PAU_HOLD_MARGIN} {
+foreach name {PAU_DONT_USE PAU_HOLD_MARGIN PAU_FILL_CELLS} {
     if {![env_var_exists_and_non_empty $name]} {
         error "eco: $name is not set"
     }
@@ -43,6 +43,22 @@ foreach name {PAU_DONT_USE PAU_HOLD_MARGIN} {
 set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
+
+# PAU_ECO=resume (make eco-resume): the stage has loaded the ECO's routed
+# database (eco/eco_routed.odb, copied to 6_1_fill.odb), and only the tail
+# after routing runs again, with the port budgets and parasitics of the ECO.
+if {[env_var_equals PAU_ECO resume]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco_dir/routed.spef
+    }
+    source $::env(PAU_FLOW)/eco_port_budgets.tcl
+    pau_port_budgets_adjust $::env(RESULTS_DIR)/6_1_fill.sdc
+    set ::pau_eco_resume 1
+    source $::env(PAU_FLOW)/eco_finish.tcl
+    return
+}
 
 # ---------------------------------------------------------------------------
 # Extracted parasitics
@@ -403,21 +419,9 @@ for {set attempt 1} {1} {incr attempt} {
         puts "eco: attempt $attempt, wire of [$net getName] removed for $pin_name"
     }
 }
-if {[detailed_route_num_drvs] > 0} {
-    error "eco: detailed routing left [detailed_route_num_drvs] violations"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_dir/routed.spef
-}
-puts "eco: after repair, changed nets estimated from placement"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# The stage's reports and SDC keep the flow's port budgets.
-pau_port_budgets_restore
+# The routed database is written before anything else can stop the stage,
+# and what follows routing is a file of its own (eco_finish.tcl), read only
+# once routing has ended. A failure after routing then costs no routing run
+# (3 h): the tail is mended and run again from eco/eco_routed.odb.
+orfs_write_db $eco_dir/eco_routed.odb
+source $::env(PAU_FLOW)/eco_finish.tcl
