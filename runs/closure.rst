@@ -514,6 +514,63 @@ the second setup pass, made up to its routing and stopped there (run
    worst slack min 10.01
    eco: 1190 nets changed, 795 wires removed
 
+**The final revision's ECO routed.** The same ECO was run again on the final
+revision from the start (run ``eco-a87a784-2``, eight threads). Its
+detailed routing took 2 h 51 min and ended with no violation; it met no
+DRT-1231. The flow's own route of the same revision needed three more
+passes (1 violation after passes 10 and 11, none after pass 12):
+
+.. table:: Router violations after each pass, the final revision's ECO against its flow route
+
+   =====  ===========  ==========  ==========================
+   Pass   ECO          Flow route  ECO pass time, 8 threads
+   =====  ===========  ==========  ==========================
+   0      31,024       32,312      33 min
+   1      7,725        7,654       52 min
+   2      6,566        6,775       36 min
+   3      474          426         19 min
+   4      67           173         5 min
+   5-8    12, 7, 5, 5  18, 12,     8 min
+                       11, 10
+   9      0            10          18 min
+   =====  ===========  ==========  ==========================
+
+The stage then stopped in the ECO's hook on ``$::env(FILL_CELLS)``, which
+the finish stage erases with the other stages' variables, before anything
+after routing had been written, so the routed database was lost. Commit
+7402009 passes the fill cells as ``PAU_FILL_CELLS``, writes the routed
+database to ``eco/eco_routed.odb`` as soon as routing ends, and moves what
+follows routing into ``flow/eco_finish.tcl``, read only then; ``make
+eco-resume`` runs that tail again from the routed database. The tail and the
+resume ran on the routed final revision without the ECO (fillers removed),
+through the final report and GDS, and the tail's router-violation check
+failed on a report that held one violation. The finish stage now runs on 14
+threads (``FINISH_CORES``), since only one router fits in memory.
+
+**The final revision's ECO, routed and finished.** Commit 7402009 ran the
+ECO again on 14 threads (run ``eco-7402009``). Its routing gave the same
+violation count after every pass as the eight-thread run above, ended with
+none after 2 h 02 min, and the stage wrote its database, SPEF and GDS. A
+sign-off run of only the slack and electrical checks on it
+(``signoff run signoff/pau_final.toml --only slack,electrical``) read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.16869 ns (at least 0), u_crossbar.credit_count[33]$_SDFFE_PP0P_/QN to u_crossbar.bank_parent[342]$_DFF_P_/D; 631 of 26445 endpoints miss, by 51.45 ns in all
+   fail hold/func/FF: -0.013846 ns (at least 0), req_parent[18] to u_ingress/g_entry[1].parent[18]$_DFFE_PP_/D; 174 of 26441 endpoints miss, by 0.9372 ns in all
+   fail hold/func/SS: -0.003181 ns (at least 0), scan_in[13] to u_compact.winner_credit[4]$_SDFF_PP0_/SI; 1 of 26441 endpoints miss
+   fail slew/func/SS: 86 pins over; worst _80253_/A2 0.4923 ns (at most 0.32)
+
+Slew improved (86 pins at SS against 343), but setup is twice as bad as on
+the layout without the ECO (-168.7 ps on 631 endpoints against -82.9 ps on
+338) and hold at FF worse (-13.8 ps on 174 endpoints against -6.0 ps). The
+ECO repairs on the wires of the flow's route and then routes every net
+again, and the new route is not the one that it repaired on: the ECO's own
+view after routing, with the old extraction for unchanged nets, read
+-68.4 ps. The ECO in this form does not converge, and the layout without the
+ECO stays the best one of the final revision. Its products are kept apart
+from the flow's results; the paths were not read further in this session.
+
 10. Open
 ========
 
@@ -525,11 +582,12 @@ the second setup pass, made up to its routing and stopped there (run
   costs as much as routing the design and on the base met DRT-1231 in its
   third pass (section 9). One revision's ECO with its sign-off run takes
   about four hours.
-- **Next attempt.** The ECO's routing costs a whole routing run however few
-  nets it changes, so one revision's ECO is routed a session, the final
-  revision's first, with the output-buffer step of section 9, and the pins
-  that lose their access (DRT-1231) are traced to the ECO cell beside them.
-  Moving the repairs ahead of the flow's own detailed routing (``SLEW_MARGIN``
+- **Next attempt.** The routed ECO of the final revision (section 9) made
+  setup worse (-168.7 ps against -82.9 ps), because its routing redraws every
+  net after the repairs were made on the old wires. Its worst paths are to
+  be read against the same paths of the layout without the ECO, to tell a
+  longer route of the crossbar's nets from the ECO's own cells. Moving the
+  repairs ahead of the flow's own detailed routing (``SLEW_MARGIN``
   for ``repair_design``, a setup margin at global route from the correlation
   now measured, +30.0 and +30.3 ps at global route against -48.3 and
   -82.9 ps routed, and sign-off's port reference at global route) would make

@@ -61,6 +61,8 @@ without the 16 SRAMs (11,235.8 um2).
    eco-397ae4b           final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
    eco-dry-397ae4b       base      ECO dry run  .       .        .          0         .       .           closure.rst
    eco-a87a784           final     ECO route    +35.5   0        +10.0      0         24,168  .           closure.rst
+   eco-a87a784-2         final     ECO route    .       .        .          0         0       .           closure.rst
+   eco-7402009           final     sign-off     -168.7  -51,450  -13.8      0         0       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -110,7 +112,10 @@ DRT-1231, routed again and was stopped by hand in the second attempt; its
 DRC figure is the router's count then. ``eco-397ae4b`` was stopped at its
 routing. ``eco-a87a784`` routes with every signal wire removed and was
 stopped at 30 % of its second pass; its DRC figure is the router's count
-then.
+then. ``eco-a87a784-2`` is the same ECO run to the end of its routing (no
+violation), after which the stage stopped on an unset variable and wrote no
+database. ``eco-7402009`` is the same ECO finished, with sign-off's slack
+and electrical checks only (``--only slack,electrical``).
 
 The records are listed below.
 

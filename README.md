@@ -39,17 +39,14 @@ each; routing, DRC, LVS, parasitics, power, IR drop and the function checks
 pass (runs/closure.rst, section 8, and runs/signoff.csv).
 
 The finish-stage ECO (`PAU_ECO=1`) repairs these misses on the extracted
-wires. It now times the ports from the register that sign-off chooses on the
-routed tree, so that its view reads sign-off's setup and hold misses on both
-revisions, and it reaches +35.1 ps setup and +10.0 ps hold on the base and
-+35.5 and +10.0 ps on the final revision before its routing. Its detailed
-routing redraws every net and costs a whole routing run. On the base it
-stopped in its third pass on two pins without an access point (DRT-1231),
-routed again and did not end within the session, so no ECO database exists
-yet (runs/closure.rst, section 9). The ECO now removes every signal wire
-before its routing, as the flow's own routing starts, and moves output
-buffers to their pins. On the final revision that form routed its first pass
-like the flow's own and was stopped in its second for time.
+wires, with the port reference that sign-off chooses, and reaches +35.1 ps
+setup and +10.0 ps hold on the base and +35.5 and +10.0 ps on the final
+revision before its routing. Its routing redraws every net. On the final
+revision it routed to no violation and was finished (run eco-7402009,
+runs/closure.rst section 9), but sign-off's slack check on that layout read
+setup -168.7 ps and hold -13.8 ps, worse than without the ECO, and 86 slew
+pins against 343: the new route is not the one that the ECO repaired on. The
+layouts without the ECO stay the best of both revisions.
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -101,12 +98,11 @@ the ECO by the finish stage of commit ca3bda9; sign-off figures are from
   read +30 ps; hold misses at the input ports, which the flow timed from the
   register that the constraints chose at clock tree synthesis, 20.0 ps (base)
   and 5.5 ps (final) later at FF than the one sign-off chooses.
-- **The ECO's routing.** Made up to its routing, the ECO repairs every miss
-  above in its own view, which now agrees with sign-off's, but its detailed
-  routing takes as long as the routing of the design (2 h 40 min to 3 h
-  10 min, about 32 GB, one at a time) and on the base met pins without an
-  access point (DRT-1231) in its third pass. One revision's ECO and its
-  sign-off run fill most of a session.
+- **The ECO's routing.** The ECO routes the whole design again (2 h on 14
+  threads, about 32 GB, one router at a time). On the final revision the
+  routed ECO made setup worse (-168.7 ps on 631 endpoints) and hold worse
+  (-13.8 ps), though slew improved (86 pins). Its paths have not yet been
+  read against the layout without the ECO.
 - **Clock skew.** 74.3 ps (base) and 85.7 ps (final) among the registers of
   `clk` on the routed layouts at the slow corner, against about 50 ps. The
   tree is balanced with placement estimates, and the routed clock wires move
