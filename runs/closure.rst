@@ -569,7 +569,15 @@ again, and the new route is not the one that it repaired on: the ECO's own
 view after routing, with the old extraction for unchanged nets, read
 -68.4 ps. The ECO in this form does not converge, and the layout without the
 ECO stays the best one of the final revision. Its products are kept apart
-from the flow's results; the paths were not read further in this session.
+from the flow's results.
+
+Only the worst setup path was read. Of its 1,077 ps, 311 ps is one AO33x2
+(``_80651_``) driving 1 fF: its input A3 sees a slew of 492 ps, the worst
+slew pin of the layout, at the end of the net of ``place6071`` (a BUFx5 with
+13 loads and 48 fF, 48 ps of slew at its own pin). The ECO's new route thus
+drew that net long and resistive, and the same net shape gives the second
+slew pin (``_80253_/A2``). Whether the other 630 endpoints have the same
+cause, and how that net ran in the route without the ECO, was not read.
 
 10. Open
 ========
