@@ -576,8 +576,10 @@ Only the worst setup path was read. Of its 1,077 ps, 311 ps is one AO33x2
 slew pin of the layout, at the end of the net of ``place6071`` (a BUFx5 with
 13 loads and 48 fF, 48 ps of slew at its own pin). The ECO's new route thus
 drew that net long and resistive, and the same net shape gives the second
-slew pin (``_80253_/A2``). Whether the other 630 endpoints have the same
-cause, and how that net ran in the route without the ECO, was not read.
+slew pin (``_80253_/A2``). That net, ``net6013``, has 42.5 fF of wire in
+the ECO layout's SPEF against 27.8 fF in the layout without the ECO (the
+finish stage's extraction of each). Whether the other 630 endpoints have the
+same cause was not read.
 
 10. Open
 ========
