@@ -30,6 +30,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "port buffer names: $renamed renamed"
 
+# Pins over the slew limit, from the violator report of the current timing.
+# Every violator line must be understood and their number must match the
+# count.
+proc pau_eco_slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set section 0
+    foreach line [split $text \n] {
+        if {[regexp {^max slew} $line]} { set section 1; continue }
+        if {!$section || ![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            error "eco: unparsed slew line: $line"
+        }
+        lappend pins $pin_name
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco: [llength $pins] slew lines in $file, [sta::max_slew_violation_count] violations counted"
+    }
+    return $pins
+}
+
 if {[env_var_equals PAU_ECO 0]} {
     puts "eco: skipped, PAU_ECO is 0"
     return
@@ -84,6 +108,15 @@ puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# PAU_ECO=vt: threshold-voltage twins only, on the routed wires
+# (eco_vt.tcl). The stage's final report then extracts and writes the same
+# layout with the new masters.
+if {[env_var_equals PAU_ECO vt]} {
+    source $::env(PAU_FLOW)/eco_vt.tcl
+    pau_port_budgets_restore
+    return
+}
 
 # ---------------------------------------------------------------------------
 # Snapshot of cells and connections
@@ -231,26 +264,6 @@ repair_design -slew_margin 20
 # those loads on its own estimate of the wire, not on the extracted one, so
 # they are listed from the timing of the extracted wires and given a buffer
 # of their own at their centre.
-proc pau_eco_slew_violators {file} {
-    report_check_types -max_slew -violators > $file
-    set handle [open $file r]
-    set text [read $handle]
-    close $handle
-    set pins {}
-    set section 0
-    foreach line [split $text \n] {
-        if {[regexp {^max slew} $line]} { set section 1; continue }
-        if {!$section || ![string match *VIOLATED* $line]} continue
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
-            error "eco: unparsed slew line: $line"
-        }
-        lappend pins $pin_name
-    }
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-        error "eco: [llength $pins] slew lines in $file, [sta::max_slew_violation_count] violations counted"
-    }
-    return $pins
-}
 set loads_of [dict create]
 foreach pin_name [pau_eco_slew_violators $eco_dir/slew_after_repair.rpt] {
     set pin [get_pins $pin_name]
