@@ -112,8 +112,27 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Layer capacities of global route (reasons in the hook).
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_global_route.tcl
+# Layer capacities of global route, and the stage's own steps ahead of its
+# repair (reasons in the hooks).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/grt_stage.tcl
+
+# The stage's repair counts a pin over the slew or capacitance limit from 30 %
+# under it, and a flip-flop more than 70 um from its clock driver gets a
+# buffer of its own (hooks/grt_stage.tcl). On the placed revisions that
+# distance picks the three clock pins that read 60 to 86 ps of slew at the
+# slow corner on the routed layouts (the base's reset synchronizer, 94 um;
+# the final revision's bank_parent[240], 74 um, and winner_credit[15],
+# 96 um), and none of the next ones, at 66 um and less, that read under
+# 60 ps there.
+export PAU_GRT_SLEW_MARGIN   = 30
+export PAU_GRT_CAP_MARGIN    = 20
+export PAU_GRT_CLOCK_SINK_UM = 70
+
+# Sign-off's slew misses were on long nets drawn on the resistive lower
+# layers (M2 and M3 have two to four times the resistance of M6 and M7 per
+# micron in the platform's figures). Global route weighs resistance when it
+# assigns layers.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Buffers from repair after global routing come without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
@@ -134,3 +153,13 @@ export PAU_ECO              ?= 0
 export PAU_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export PAU_DONT_USE          = $(DONT_USE_CELLS)
 export PAU_FILL_CELLS        = $(FILL_CELLS)
+
+# Threshold-voltage ECO (PAU_ECO=vt, flow/eco_vt.tcl): targets in ps on the
+# extracted wires. The setup and hold targets leave a few ps over sign-off's
+# zero, since this stage's view and sign-off's differed by up to 2 ps on the
+# same layout (runs/closure.rst, section 9). The clock slew limit is the
+# specification's 60 ps at TT, taken here at the slow corner, which is
+# stricter.
+export PAU_VT_SETUP_TARGET   ?= 5
+export PAU_VT_HOLD_TARGET    ?= 3
+export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
