@@ -111,6 +111,20 @@ timeout 600 yosys -q -l "$out/cells.log" -p "$script" > /dev/null 2>&1
 status=$?
 [[ $status -eq 0 && -s $out/cells.v ]] || fail "cell models not built (status $status, see $out/cells.log)"
 
+# The finish stage's threshold-voltage ECO may give a clock gate its LVT or
+# SLVT twin, which has the RVT cell's function. Each clock gate model is
+# copied under the twins' names into the output folder (generated here, not
+# kept in the repository).
+twins=$out/clock_gate_twins.v
+: > "$twins"
+for model in model/ICG*_ASAP7_75t_R.v; do
+    for vt in L SL; do
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" >> "$twins" || fail "cannot write $twins"
+    done
+done
+grep -q "^module ICGx1_ASAP7_75t_SL\b" "$twins" || fail "no SLVT twin of the clock gate model in $twins"
+models+=("$twins")
+
 # ---------------------------------------------------------------------------
 # Chain trace
 # ---------------------------------------------------------------------------
