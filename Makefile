@@ -27,7 +27,7 @@
 #   make signoff            both revisions to GDS, both sign-off runs and every own check
 #   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
-#   make eco-resume         the finish stage's ECO again from its routed database, REV=base|final
+#   make eco-resume         the routing ECO (PAU_ECO=1) again from its routed database, REV=base|final
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
 #
 #   REV=base|final, NUM_CORES=8 (global route: GRT_CORES=4, finish: FINISH_CORES=14), ODB=... for the checks
@@ -98,9 +98,10 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# The finish stage's ECO (PAU_ECO=1) routes the whole design again. A
-# detailed route takes about 30 GB whatever its thread count, so one router
-# runs at a time, and this one takes 14 of the machine's 15 cores.
+# The finish stage's ECO is by default the threshold-voltage one
+# (PAU_ECO=vt), which draws no wire. PAU_ECO=1 routes the whole design
+# again; a detailed route takes about 30 GB whatever its thread count, so one
+# router runs at a time, and this one takes 14 of the machine's 15 cores.
 FINISH_CORES ?= 14
 
 finish: route
@@ -282,9 +283,9 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory REV=final check-views"
 
 # Both revisions are taken to global route side by side. Detailed routing
-# takes about 30 GB, and the finish stage's ECO routes the whole design again
-# (PAU_ECO=1), so every step that routes runs alone: the base revision's
-# route, the final revision's route, then each finish stage. The base
+# takes about 30 GB, and the finish stage's ECO with PAU_ECO=1 routes the
+# whole design again, so every step that may route runs alone: the base
+# revision's route, the final revision's route, then each finish stage. The base
 # revision's views, which need no router, are written while the final
 # revision is finished. Stages that are already built are kept, so a run
 # that is stopped goes on from the last stage that it completed.

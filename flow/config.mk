@@ -142,11 +142,16 @@ export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_detail_route.tcl
 # Finish
 # ---------------------------------------------------------------------------
 
-# Timing ECO with extracted parasitics, ahead of the final database and GDS.
-# It is off until its detailed routing passes on the routed base revision
-# (PAU_ECO=1 on make's command line runs it).
+# Timing ECO with extracted parasitics, ahead of the final database and GDS
+# (hooks/pre_final_report.tcl). PAU_ECO selects it:
+#   vt      threshold-voltage twins only, every cell and wire kept
+#           (eco_vt.tcl; runs/closure.rst, section 10), the default;
+#   1       buffers and sizing, then the whole design routed again
+#           (runs/closure.rst, section 9), which did not converge;
+#   resume  the tail of the latter from its routed database (make eco-resume);
+#   0       none.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/pre_final_report.tcl
-export PAU_ECO              ?= 0
+export PAU_ECO              ?= vt
 
 # The finish stage erases the other stages' variables, so the ECO takes its
 # margin, cell list and fill cells under names of its own.

@@ -37,6 +37,10 @@ foreach name {PAU_VT_SETUP_TARGET PAU_VT_HOLD_TARGET PAU_VT_CLOCK_SLEW_LIMIT} {
         error "eco_vt: $name is not set"
     }
 }
+# The SDC that the stage loaded, whose port budgets are measured again.
+if {![info exists ::pau_vt_sdc] || ![file exists $::pau_vt_sdc]} {
+    error "eco_vt: ::pau_vt_sdc names no SDC file"
+}
 set vt_setup_target [expr {double($::env(PAU_VT_SETUP_TARGET))}]
 set vt_hold_target  [expr {double($::env(PAU_VT_HOLD_TARGET))}]
 set vt_clock_slew   [expr {double($::env(PAU_VT_CLOCK_SLEW_LIMIT))}]
@@ -336,60 +340,73 @@ pau_vt_report "after clock slew"
 
 set setup_floor [expr {min($vt_setup_target, [pau_vt_worst max])}]
 
-set func_hold [pau_vt_worst min]
-foreach mode {func shift} {
-    pau_vt_shift_mode [expr {$mode eq "shift"}]
-    set ::pau_vt_hold_changes {}
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        set paths [pau_vt_paths min $vt_hold_target]
-        if {[llength $paths] == 0} break
-        set changed 0
-        foreach path $paths {
-            lassign $path endpoint_name names
-            set endpoint [get_pins -quiet $endpoint_name]
-            if {$endpoint eq ""} {
-                set endpoint [get_ports $endpoint_name]
-            }
-            foreach name $names {
-                if {[get_property $endpoint slack_min] * 1e12 >= $vt_hold_target} break
-                incr changed [pau_vt_try_hold $name slower $endpoint $setup_floor $vt_hold_target]
-            }
-            # Then, in the functional constants, the capture register's
-            # clock cells one step faster, up to six nearest the register.
-            # A clock cell moves every register under it, and the shift
-            # constants leave the functional paths untimed.
-            if {$mode eq "func" && [string first / $endpoint_name] >= 0} {
-                set capture [get_full_name [get_cells -of_objects $endpoint]]
-                foreach name [lrange [pau_vt_clock_cells $capture] 0 5] {
+# Sign-off chooses the ports' reference register on the tree as it is, and
+# steps 1, 3 and 4 change clock cells, so the port budgets are measured
+# again before each round (eco_port_budgets.tcl). On the base revision the
+# reference moved from g_bank[6].u_bank.queue_word[158] to
+# u_ingress/g_entry[7].parent[0] once the ECO had changed clock cells. A
+# second round runs only if the first changed a clock cell.
+for {set round 1} {$round <= 2} {incr round} {
+    pau_port_budgets_adjust $::pau_vt_sdc
+    pau_vt_report "hold round $round, ports measured again"
+    set ::pau_vt_hold_clock_cells 0
+    set func_hold [pau_vt_worst min]
+    foreach mode {func shift} {
+        pau_vt_shift_mode [expr {$mode eq "shift"}]
+        set ::pau_vt_hold_changes {}
+        for {set pass 1} {$pass <= 4} {incr pass} {
+            set paths [pau_vt_paths min $vt_hold_target]
+            if {[llength $paths] == 0} break
+            set changed 0
+            foreach path $paths {
+                lassign $path endpoint_name names
+                set endpoint [get_pins -quiet $endpoint_name]
+                if {$endpoint eq ""} {
+                    set endpoint [get_ports $endpoint_name]
+                }
+                foreach name $names {
                     if {[get_property $endpoint slack_min] * 1e12 >= $vt_hold_target} break
-                    if {[pau_vt_try_hold $name faster $endpoint $setup_floor $vt_hold_target]} {
-                        puts "eco_vt: clock cell $name faster for the hold of $endpoint_name"
-                        incr changed
+                    incr changed [pau_vt_try_hold $name slower $endpoint $setup_floor $vt_hold_target]
+                }
+                # Then, in the functional constants, the capture register's
+                # clock cells one step faster, up to six nearest the register.
+                # A clock cell moves every register under it, and the shift
+                # constants leave the functional paths untimed.
+                if {$mode eq "func" && [string first / $endpoint_name] >= 0} {
+                    set capture [get_full_name [get_cells -of_objects $endpoint]]
+                    foreach name [lrange [pau_vt_clock_cells $capture] 0 5] {
+                        if {[get_property $endpoint slack_min] * 1e12 >= $vt_hold_target} break
+                        if {[pau_vt_try_hold $name faster $endpoint $setup_floor $vt_hold_target]} {
+                            puts "eco_vt: clock cell $name faster for the hold of $endpoint_name"
+                            incr ::pau_vt_hold_clock_cells
+                            incr changed
+                        }
                     }
                 }
             }
+            puts "eco_vt: hold $mode pass $pass: [llength $paths] endpoints under the target, $changed cells slower"
+            if {$changed == 0} break
         }
-        puts "eco_vt: hold $mode pass $pass: [llength $paths] endpoints under the target, $changed cells slower"
-        if {$changed == 0} break
+        pau_vt_report "after hold, $mode"
+        if {$mode eq "func"} {
+            set func_hold [pau_vt_worst min]
+        }
     }
-    pau_vt_report "after hold, $mode"
-    if {$mode eq "func"} {
-        set func_hold [pau_vt_worst min]
-    }
-}
-pau_vt_shift_mode 0
+    pau_vt_shift_mode 0
 
-# The shift pass was timed in the shift constants alone. Its changes stay
-# only while the functional setup and hold hold: the latest goes back first
-# until both are at or above what they were before it.
-set undone 0
-foreach change [lreverse $::pau_vt_hold_changes] {
-    if {[pau_vt_worst max] >= $setup_floor && [pau_vt_worst min] >= min($vt_hold_target, $func_hold)} break
-    lassign $change name master
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-    incr undone
+    # The shift pass was timed in the shift constants alone. Its changes stay
+    # only while the functional setup and hold hold: the latest goes back first
+    # until both are at or above what they were before it.
+    set undone 0
+    foreach change [lreverse $::pau_vt_hold_changes] {
+        if {[pau_vt_worst max] >= $setup_floor && [pau_vt_worst min] >= min($vt_hold_target, $func_hold)} break
+        lassign $change name master
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        incr undone
+    }
+    puts "eco_vt: $undone of [llength $::pau_vt_hold_changes] shift-mode changes undone for the functional timing"
+    if {$::pau_vt_hold_clock_cells == 0} break
 }
-puts "eco_vt: $undone of [llength $::pau_vt_hold_changes] shift-mode changes undone for the functional timing"
 
 pau_vt_report "after"
 

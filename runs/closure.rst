@@ -581,7 +581,116 @@ the ECO layout's SPEF against 27.8 fF in the layout without the ECO (the
 finish stage's extraction of each). Whether the other 630 endpoints have the
 same cause was not read.
 
-10. Open
+10. The threshold-voltage ECO
+============================
+
+**Why.** The kit's RVT, LVT and SLVT twins of a cell have the same abstract:
+the three LEF files were compared cell by cell, and all 212 cells differ only
+in the name of the threshold-voltage layer. A cell can therefore take another
+twin on the routed database without moving; every wire stays as routed, and
+the extracted parasitics stay those of the layout. The ECO of section 9 could
+not converge because its routing redrew the wires that it had repaired on;
+this one draws no wire at all. The specification allows up to 25 % SLVT
+cells, and the routed layouts had 9.1 and 9.2 %.
+
+**How** (``flow/eco_vt.tcl``, ``PAU_ECO=vt``, commit a629b1e; targets in
+``flow/config.mk``, commit 2bc17f7). The finish stage extracts the routed
+database and times it at the flow's slow and fast corners, with the ports
+moved to sign-off's reference register as in section 9. Then:
+
+1. every cell on a path under the setup target (+5 ps) takes its SLVT twin,
+   until no path gains; then clock cells of the launch register (a faster
+   twin) or of the capture register (a slower one), up to six nearest the
+   register, each kept only if the worst setup slack gains 0.5 ps and the
+   worst hold slack stays at or above the lower of the hold target (+3 ps)
+   and its value before;
+2. the driver of every pin over the slew limit takes its SLVT twin;
+3. the driver of every clock pin over 60 ps at the slow corner takes its SLVT
+   twin;
+4. hold, in the functional and then the shift constants: cells on a path
+   under the hold target take a slower twin one step at a time, and in the
+   functional constants the capture register's clock cells a faster one,
+   each kept only if that endpoint's hold slack improves and setup stays at
+   the target (or at its value after step 1, if lower). Changes of the shift
+   pass that cost functional setup or hold are undone, latest first.
+
+The stage then writes the database, the netlist, the SPEF and the GDS as it
+does without an ECO, and ``eco/vt_changes.txt`` lists every change.
+
+**The final revision** (run ``vt-final-a629b1e``, on the route of section 8,
+a development state of the script whose steps 1 to 3 and functional hold
+pass are those committed; its shift pass found no endpoint under the target,
+so the committed script changes nothing more on this layout):
+
+.. code-block:: text
+
+   eco_vt: before: setup -82.88 ps, hold -8.00 ps, tns -7489.49 ps, 343 slew pins, 0 cells changed, 6506 of 70389 cells SLVT (9.2 %)
+   eco_vt: setup pass 1: 338 endpoints under the target, 896 cells to SLVT
+   eco_vt: after setup, data paths: setup -16.78 ps, hold -7.94 ps, tns -20.29 ps, 344 slew pins, 934 cells changed, 7440 of 70389 cells SLVT (10.6 %)
+   eco_vt: clock cell clkbuf_1_1__f__47274_ faster: setup -16.78 to -13.32 ps, hold -7.94 to -7.94 ps
+   eco_vt: clock cell clkbuf_0__47274_ faster: setup -13.32 to -12.28 ps, hold -7.94 to -7.94 ps
+   eco_vt: clock cell delaybuf_135_clk faster: setup -12.28 to -7.59 ps, hold -7.94 to -7.94 ps
+   eco_vt: clock cell delaybuf_136_clk faster: setup -7.59 to -1.61 ps, hold -7.94 to -7.94 ps
+   eco_vt: clock cell clkbuf_leaf_9_clk_regs slower: setup -1.61 to 1.11 ps, hold -7.94 to -7.94 ps
+   eco_vt: slew pass 1: 51 drivers to SLVT
+   eco_vt: after slew: setup 1.11 ps, hold -7.94 ps, tns 0.00 ps, 148 slew pins, 1003 cells changed, 7495 of 70389 cells SLVT (10.6 %)
+   eco_vt: hold func pass 1: 10 endpoints under the target, 12 cells slower
+   eco_vt: after: setup 1.11 ps, hold 0.15 ps, tns 0.00 ps, 148 slew pins, 1018 cells changed, 7500 of 70389 cells SLVT (10.7 %)
+
+The worst path of section 8 (``credit_count[21]`` to ``bank_row[57]``)
+launches behind a clock gate and two more buffers at 578.5 ps and is
+captured on the register tree at 479.8 ps, so 98.7 ps of skew stand against
+it; its data cells were already mostly SLVT. The two clock cells of the
+gate's subtree and two delay buffers above the gate took SLVT twins, and the
+capture leaf an RVT one. Sign-off's slack, electrical and clocks checks alone
+on that layout (``signoff run signoff/pau_final.toml --only
+slack,electrical,clocks``) read setup +1.1 ps and hold +0.8 ps, so the two
+pending rows of slack had nothing under them; 148 slew pins at SS (82 at
+TT, 85 at FF), worst 394.9 ps; and the clock pin of
+``u_crossbar.bank_parent[240]`` at 82.3 ps at TT. The remaining slew pins are
+on 16 nets of 55 to 112 um of half-perimeter, whose drivers are already
+SLVT: a BUFx10 with 36 loads reads 29 ps at its own pin and 369 ps at its far
+loads, so the wire, not the driver, makes the slew. Neither those nets nor
+the far clock pin can be mended without a buffer, and a buffer needs a
+route.
+
+**The base revision** (run ``vt-base-2bc17f7``, the committed script on the
+route of section 8):
+
+.. code-block:: text
+
+   eco_vt: before: setup -48.29 ps, hold -10.61 ps, tns -1453.31 ps, 604 slew pins, 0 cells changed, 5980 of 65597 cells SLVT (9.1 %)
+   eco_vt: setup pass 1: 108 endpoints under the target, 303 cells to SLVT
+   eco_vt: after setup: setup 0.47 ps, hold -10.63 ps, tns 0.00 ps, 597 slew pins, 319 cells changed, 6299 of 65597 cells SLVT (9.6 %)
+   eco_vt: slew pass 1: 84 drivers to SLVT
+   eco_vt: after slew: setup 0.47 ps, hold -10.61 ps, tns 0.00 ps, 276 slew pins, 403 cells changed, 6383 of 65597 cells SLVT (9.7 %)
+   eco_vt: hold func pass 1: 81 endpoints under the target, 95 cells slower
+   eco_vt: hold func pass 2: 5 endpoints under the target, 0 cells slower
+   eco_vt: after: setup 0.47 ps, hold -6.92 ps, tns 0.00 ps, 276 slew pins, 493 cells changed, 6390 of 65597 cells SLVT (9.7 %)
+
+Sign-off's slack and electrical checks on it read setup met (the pending
+row had nothing under it), hold -3.8 ps at FF on two endpoints in both
+modes, ``scan_in[5]`` to ``u_crossbar.bank_parent[72]/SI``, and 254 slew pins
+at SS (131 at TT, 134 at FF), worst 506.8 ps. The hold path's data cells are
+all RVT already (two hold buffers, the port buffer and one more hold buffer),
+and the capture register's clock cells could not be made faster without
+costing the bank selects' setup. Sign-off chose its port reference on the
+tree as the ECO left it, ``u_ingress/g_entry[7].parent[0]`` at 288.4 ps at FF,
+while the ECO had measured its budgets before changing clock cells; the ECO
+read -6.9 ps, less its 2 ps tolerance. A first run of the script, whose shift
+pass also tried clock cells, took functional setup to -18.2 ps and hold to
+-2.9 ps through clock cells high in the tree, and was stopped; the shift pass
+now leaves clock cells alone and undoes what costs functional timing.
+
+The own checks on the base revision's ECO layout: SLVT 9.7 % of 65,605
+cells, clock gating pass, hold buffers 8,605 (57 at SRAM inputs), clock
+spread 74.3 ps at the slow corner (unchanged), and the scan shift passes all
+16 chains once the check knows the clock gate's SLVT twin: the first run
+failed to compile the netlist (no model of ``ICGx1_ASAP7_75t_SL``) and traced
+chain 7 as undriven, so the check now copies its clock gate models under the
+LVT and SLVT names.
+
+11. Open
 ========
 
 - **Both revisions miss sign-off** on the routed layouts of section 8:

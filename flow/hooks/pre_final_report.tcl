@@ -113,6 +113,7 @@ report_tns
 # (eco_vt.tcl). The stage's final report then extracts and writes the same
 # layout with the new masters.
 if {[env_var_equals PAU_ECO vt]} {
+    set ::pau_vt_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     source $::env(PAU_FLOW)/eco_vt.tcl
     pau_port_budgets_restore
     return
