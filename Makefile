@@ -21,6 +21,7 @@
 #   make check-skew         clock arrival and skew by group, mode and corner (ODB=..., SPEF=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
+#   make views-write        the same views of the finished layout as it stands, no stage rebuilt
 #   make check-views        read-back checks of the hand-off views, REV=base|final
 #   make congestion         global-route congestion table and map (ODB=..., OUT=...)
 #   make final-drop         base against final table for the run record (runs/final_drop_table.rst)
@@ -61,7 +62,7 @@ endif
 
 .PHONY: synth floorplan place-global place cts grt route finish eco-resume final-rtl ci-flow \
         views signoff check-flow early check-floorplan check-utilization outline unit-sizes pin-table check-slvt check-scan check-reset check-pins count-hold \
-        check-gating check-skew layout-image test model
+        check-gating check-skew layout-image test model views-write
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -253,6 +254,12 @@ check-skew:
 VIEW_DIR := $(CURDIR)/build/views/$(if $(filter final,$(REV)),pau_final,pau)
 
 views: finish
+	$(MAKE) --no-print-directory REV=$(REV) views-write
+
+# The views of the finished layout as it stands, without make's stage
+# dependencies (for a layout finished by hand, such as a second route).
+views-write:
+	@test -f $(RESULTS)/6_final.odb || { echo "views-write: $(RESULTS)/6_final.odb is missing" >&2; exit 1; }
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=layout VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_layout)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=slow VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_slow)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=fast VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_fast)

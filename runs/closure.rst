@@ -654,8 +654,9 @@ loads, so the wire, not the driver, makes the slew. Neither those nets nor
 the far clock pin can be mended without a buffer, and a buffer needs a
 route.
 
-**The base revision** (run ``vt-base-2bc17f7``, the committed script on the
-route of section 8):
+**The base revision** (run ``vt-base-bb26bac``, the script of commit bb26bac
+on the route of section 8; the script of commit 2bc17f7 gave the same
+figures):
 
 .. code-block:: text
 
@@ -690,40 +691,155 @@ failed to compile the netlist (no model of ``ICGx1_ASAP7_75t_SL``) and traced
 chain 7 as undriven, so the check now copies its clock gate models under the
 LVT and SLVT names.
 
-11. Open
+11. The final revision routed a second time
+==========================================
+
+The threshold-voltage ECO leaves the wires as they are, so the slew pins
+and the far clock pins of section 10 had to be answered before detailed
+routing. The global route stage gained a hook of its own
+(``flow/hooks/grt_stage.tcl``, commit 2bc17f7), read before the stage's
+repair:
+
+- **Slew margin.** The stage's ``repair_design`` counts a pin as over the
+  limit from 30 % under it, and a capacitance from 20 % under it; the stages
+  before keep the platform's margins, so that their results stay as built.
+- **Far clock sinks.** A flip-flop more than 70 um from its clock driver
+  gets a BUFx4f of its own beside it. On the placed revisions that picks
+  exactly the three clock pins that read 60 to 86 ps at the slow corner on
+  the routed layouts (the base's reset synchronizer at 94 um, the final
+  revision's ``bank_parent[240]`` at 74 um and ``winner_credit[15]`` at
+  96 um); the next flip-flops, at 66 um and less, read under 60 ps there. A
+  first trial at 45 um picked 43 flip-flops on the base, most of them
+  behind gated subtrees whose routed clock pins were within the limit, and
+  four bank clock gates, and was stopped.
+- **Port reference.** The stage's repair times the ports from the register
+  that sign-off would choose on the stage's tree (``eco_port_budgets.tcl``),
+  and the post-route hook puts the flow's values back before the SDC is
+  written.
+- **Resistance-aware layers.** ``ENABLE_RESISTANCE_AWARE`` makes global
+  route weigh resistance when it assigns layers.
+
+The stage was run on the final revision's clock tree database in a folder
+of its own (run ``grt-2bc17f7``, four threads, 30 min 20 s), and on the
+base's as well (41 min 27 s), which has not yet been routed:
+
+.. table:: Global route stage, second form, against the first (section 1 runs)
+
+   ==============================  ==================  ==================  ==================
+   Figure                          Final, first form   Final, grt-2bc17f7  Base, grt-2bc17f7
+   ==============================  ==================  ==================  ==================
+   Wire length                     811,286 um          801,419 um          808,616 um
+   M6 and M7 use                   26.0 %, 4.7 %       27.5 %, 6.5 %       .
+   Slew violations found           119                 339 (30 % margin)   508 (30 % margin)
+   Repair buffers, nets            .                   619 on 299          959 on 457
+   Setup after repair              +30.3 ps            +30.6 ps            +31.4 ps
+   Hold buffers                    .                   283                 301
+   Clock sink buffers              .                   2                   1
+   ==============================  ==================  ==================  ==================
+
+The final revision was then routed from that global route on 14 threads
+(run ``route-2bc17f7``): no violation after 1 h 55 min, 33.8 GB at most.
+
+.. table:: Router violations after each pass, the final revision's second route against its first
+
+   =====  ============  ==============  ==========
+   Pass   Second route  First route     Pass time
+   =====  ============  ==============  ==========
+   0      32,183        32,312          22 min
+   1      8,245         7,654           35 min
+   2      7,762         6,775           20 min
+   3      566           426             14 min
+   4      67            173             5 min
+   5, 6   12, 12        18, 12          8 min
+   7      0             11              7 min
+   =====  ============  ==============  ==========
+
+It was finished with the threshold-voltage ECO of commit bb26bac (which
+measures the port budgets again before each hold round):
+
+.. code-block:: text
+
+   eco_vt: before: setup -68.70 ps, hold -19.63 ps, tns -5034.61 ps, 0 slew pins, 0 cells changed, 6442 of 69954 cells SLVT (9.2 %)
+   eco_vt: setup pass 1: 268 endpoints under the target, 774 cells to SLVT
+   eco_vt: after setup: setup 1.73 ps, hold -19.59 ps, tns 0.00 ps, 0 slew pins, 778 cells changed, 7220 of 69954 cells SLVT (10.3 %)
+   eco_vt: 0 clock drivers to SLVT
+   port budgets: clk min at fast: the flow's reference u_crossbar.bank_parent[221]$_DFF_P_/CLK arrives +15.3 ps from g_bank[10].u_bank.queue_word[104]$_DFFE_PP_/CLK
+   eco_vt: hold func pass 1: 190 endpoints under the target, 104 cells slower
+   eco_vt: hold round 2, ports measured again: setup 2.78 ps, hold -4.40 ps, tns 0.00 ps, 0 slew pins, 877 cells changed, 7236 of 69954 cells SLVT (10.3 %)
+   eco_vt: hold func pass 2: 4 endpoints under the target, 0 cells slower
+   eco_vt: after: setup 2.78 ps, hold -4.40 ps, tns 0.00 ps, 0 slew pins, 878 cells changed, 7236 of 69954 cells SLVT (10.3 %)
+
+With the margin in global route's repair, no pin of the second route is over
+the slew limit in the ECO's view, and no clock pin is over 60 ps at the slow
+corner. Setup before the ECO read -68.7 ps (against -82.9 ps on the first
+route) and +2.8 ps after it. Hold at the input ports came out worse than on
+the first route: sign-off's reference register now arrives 15.3 ps earlier
+at FF than the flow's, against 5.5 ps on the first route, since the global
+route stage had measured the difference on its placement estimates of the
+tree (4.4 ps). The ECO's hold step made up most of it, with 104 cells slower
+and clock cells of the ingress groups faster.
+
+**Sign-off.** ``signoff run signoff/pau_final.toml --record`` on that
+layout first failed only on the pending hold row, which had nothing under
+it: hold read +4.0 ps, 8.4 ps better than the ECO's own view, whose ports
+carry a 2 ps tolerance and whose reference register differs from the one
+that sign-off chose on the final tree. With the row removed, the run read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: ... cell_area_um2=10775 wire_length_um=6.5537e+05 power_mw=111.43 period_ns=1.111 setup_slack_ns=0.002777 hold_slack_ns=0.004014 ...
+   SIGNOFF PASS pau_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +2.8 ps (``u_ingress/g_entry[8].g_copy[1].bank[1]`` to
+``u_crossbar.bank_parent[72]``), hold +4.0 ps, worst slew 314.8 ps at SS
+against 320 ps, worst clock pin 26.1 ps at TT, IR drop VDD 0.97 % and VSS
+0.90 %, power 111.4 mW, routing, DRC, LVS and the frozen pins and outline
+pass. The layout is ``pau_final_routed_second.png``.
+
+The own checks on it: SLVT 10.3 % of 69,962 cells, clock gating pass, hold
+buffers 7,400 (43 at SRAM inputs), the scan shift passes all 16 chains, the
+pins and outline equal the base's (914 entries), and the clock spread is
+78.7 ps at the slow corner (aim about 50 ps). The hand-off views read back in
+5 of 6 steps: the fast Liberty view's ``out_valid[0]`` arc is 5.2 ps early
+against the check's 5 ps, since its output buffer still stands far from its
+pin; the routing ECO's step that moves such buffers is not part of the
+global route stage.
+
+12. Open
 ========
 
-- **Both revisions miss sign-off** on the routed layouts of section 8:
-  setup (-48.3 and -82.9 ps on the crossbar's bank selects), hold at the fast
-  corner on input ports (-8.6 and -6.0 ps), slew (594 and 343 pins at SS)
-  and one clock pin each over 60 ps. The finish-stage ECO fixes them in its
-  own view, which now reads sign-off's misses, but its detailed routing
-  costs as much as routing the design and on the base met DRT-1231 in its
-  third pass (section 9). One revision's ECO with its sign-off run takes
-  about four hours.
-- **Next attempt.** The routed ECO of the final revision (section 9) made
-  setup worse (-168.7 ps against -82.9 ps), because its routing redraws every
-  net after the repairs were made on the old wires. Its worst paths are to
-  be read against the same paths of the layout without the ECO, to tell a
-  longer route of the crossbar's nets from the ECO's own cells. Moving the
-  repairs ahead of the flow's own detailed routing (``SLEW_MARGIN``
-  for ``repair_design``, a setup margin at global route from the correlation
-  now measured, +30.0 and +30.3 ps at global route against -48.3 and
-  -82.9 ps routed, and sign-off's port reference at global route) would make
-  the second routing run unneeded, but needs a rebuild of both revisions.
-- **Time.** From the floorplan, placement took 7 min, the tree 11 min and
-  global route 41 min for the final revision (section 1 runs), and each
-  detailed route takes 2 h 40 min to 3 h 10 min at about 30 GB, one at a
-  time; a rebuild of both revisions and their sign-off runs takes longer than
-  one working session. Fewer threads do not let two routers share the
-  machine: the final revision's detailed routing on four threads held
-  19.9 GB at 40 % of its first pass, against 20.6 GB on eight, and took
-  13 min 56 s to get there, against 7 min 7 s (run ``drt-4-threads``, stopped
-  there).
+- **The final revision is signed off** (section 11): its second route,
+  finished with the threshold-voltage ECO, passes every check of
+  ``signoff run signoff/pau_final.toml``.
+- **The base revision is not.** Its first route with the ECO (section 10)
+  misses hold by 3.8 ps on two scan-in endpoints, has 254 slew pins at SS and
+  one clock pin at 75.7 ps at TT. The global route stage of section 11 has
+  been run on it (``grt-2bc17f7``, in a folder of its own); its detailed
+  route (about 2 h on 14 threads, 34 GB, one router at a time), the finish
+  stage with the ECO (about 20 to 60 min, mostly the ECO's hold trials) and
+  the sign-off run (about 25 min) did not fit in the session after the final
+  revision's.
+- **Next attempt on the base.** Route it from ``grt-2bc17f7`` and finish it
+  with the ECO, as the final revision was. The global route stage measures
+  the port reference on placement estimates of the tree (4.4 ps on the final
+  revision, against 15.3 ps on its routed tree), so the hold repair at the
+  finish stage carries most of the input ports' hold; it did on the final
+  revision (-19.6 to +4.0 ps at sign-off).
+- **Output buffers.** The global route stage does not move an output
+  buffer that stands far from its pin, so the final revision's fast Liberty
+  view is 5.2 ps early on ``out_valid[0]`` against the view check's 5 ps.
+  Moving it belongs ahead of detailed routing, in the same hook.
 - **Clock skew** on the routed layouts misses the aim of about 50 ps (74.3 ps
-  base, 85.7 ps final, slow corner). The tree is balanced on placement
+  base, 78.7 ps final, slow corner). The tree is balanced on placement
   estimates, and the routed clock wires move the groups apart.
-- **Hold buffers:** 8,605 (base) and 8,140 (final) against the aim of 2,500,
+- **Hold buffers:** 8,605 (base) and 7,400 (final) against the aim of 2,500,
   for the cause given in ``clock_gating.rst``, section 3.
-- Hand-off views, the final drop's record and release 1.0 wait for signed-off
-  layouts.
+- **Time.** Each detailed route takes about 2 h on 14 threads (1 h 55 min
+  for the final revision's second route) and holds up to 34 GB, so only one
+  runs at a time on this machine; a clean ``make signoff`` of both revisions
+  takes about six hours.
+- The final drop's record (``final_drop.rst``) still compares the layouts of
+  section 8, and release 1.0 waits for the base revision's sign-off.

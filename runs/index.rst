@@ -63,6 +63,12 @@ without the 16 SRAMs (11,235.8 um2).
    eco-a87a784           final     ECO route    +35.5   0        +10.0      0         24,168  .           closure.rst
    eco-a87a784-2         final     ECO route    .       .        .          0         0       .           closure.rst
    eco-7402009           final     sign-off     -168.7  -51,450  -13.8      0         0       .           closure.rst
+   vt-final-a629b1e      final     sign-off     +1.1    0        +0.8       .         .       .           closure.rst
+   grt-2bc17f7           final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
+   grt-2bc17f7           base      global rt.   +31.4   .        +15.0      0         .       .           closure.rst
+   route-2bc17f7         final     det. route   .       .        .          .         0       .           closure.rst
+   vt-base-bb26bac       base      sign-off     +0.5    0        -3.8       .         0       10,239      closure.rst
+   route-2bc17f7         final     sign-off     +2.8    0        +4.0       .         0       10,775      closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -116,6 +122,15 @@ then. ``eco-a87a784-2`` is the same ECO run to the end of its routing (no
 violation), after which the stage stopped on an unset variable and wrote no
 database. ``eco-7402009`` is the same ECO finished, with sign-off's slack
 and electrical checks only (``--only slack,electrical``).
+``vt-final-a629b1e`` is the route of ``route-f913601`` finished with the
+threshold-voltage ECO (a development state of commit a629b1e's script), with
+sign-off's slack, electrical and clocks checks only; ``vt-base-bb26bac`` is
+the base's route finished with the committed ECO and ``signoff run
+--record``. The ``grt-2bc17f7`` rows are the global route stage with its own
+hook (slew margin, clock sink buffers, sign-off's port reference,
+resistance-aware layers) on the clock tree databases of ``grt-f913601``, each
+in a folder of its own; ``route-2bc17f7`` is the final revision routed from
+it and finished with the threshold-voltage ECO of commit bb26bac.
 
 The records are listed below.
 
@@ -132,7 +147,8 @@ The records are listed below.
   order, the second outline, and the clock tree and global route of both
   revisions in it.
 - ``closure.rst``: placement at 0.55, the layer capacities of global route,
-  detailed routing and sign-off in the frozen outline, and the ECO.
+  detailed routing and sign-off in the frozen outline, the routing ECO, the
+  threshold-voltage ECO and the final revision's second route.
 - ``final_drop.rst``: base against final on the routed layouts of the frozen
   outline.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
@@ -142,4 +158,5 @@ The placed layouts of the first outline are ``pau_base_placed.png`` and
 ``pau_final_placed.png``, and the routed ones ``pau_base_routed.png`` and
 ``pau_final_routed.png``. The routed base and final revisions of the
 frozen outline (``route-f913601``) are ``pau_base_routed_frozen.png`` and
-``pau_final_routed_frozen.png``.
+``pau_final_routed_frozen.png``, and the final revision's second route
+(``route-2bc17f7``) is ``pau_final_routed_second.png``.

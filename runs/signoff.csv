@@ -6,26 +6,26 @@ pau,core_area_um2,38086.4
 pau,die_area_um2,39870
 pau,excepted_endpoints,764
 pau,exceptions,20
-pau,hold_slack_ns,-0.008612
-pau,max_delays_ns,12.7456
+pau,hold_slack_ns,-0.003823
+pau,max_delays_ns,12.7454
 pau,period_ns,1.111
-pau,power_mw,111.032
-pau,setup_slack_ns,-0.048293
+pau,power_mw,111.123
+pau,setup_slack_ns,0.000472
 pau,synth_cells,52628
 pau,timed_endpoints,53438
 pau,wire_length_um,675798
 pau_final,bench_latency_cycles,9
 pau_final,bench_updates_per_cycle,5.71
-pau_final,cell_area_um2,10783.8
+pau_final,cell_area_um2,10775.2
 pau_final,core_area_um2,38086.4
 pau_final,die_area_um2,39870
 pau_final,excepted_endpoints,768
 pau_final,exceptions,20
-pau_final,hold_slack_ns,-0.006004
-pau_final,max_delays_ns,12.7264
+pau_final,hold_slack_ns,0.004014
+pau_final,max_delays_ns,12.7169
 pau_final,period_ns,1.111
-pau_final,power_mw,111.473
-pau_final,setup_slack_ns,-0.082878
+pau_final,power_mw,111.432
+pau_final,setup_slack_ns,0.002777
 pau_final,synth_cells,57898
 pau_final,timed_endpoints,53510
-pau_final,wire_length_um,661421
+pau_final,wire_length_um,655374

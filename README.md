@@ -19,34 +19,47 @@ The base revision routed in the frozen outline (cells and macros, run
 route-f913601): the macros in two rows of mirrored pairs, the logic in the
 band between them, ingress on the west edge, egress on the east edge.
 
+![Final revision, second route](runs/pau_final_routed_second.png)
+
+The final revision routed a second time (cells and macros, run
+route-2bc17f7), the layout that is signed off.
+
 ## Status
 
-The design is **not signed off**. The first pass routed both revisions to GDS
-in a first outline and ran `signoff run` on them (runs/route.rst). Its misses
-and the missing clock gating outside the banks led to netlist changes: clock
-gating throughout, register copies in the crossbar, the reset synchronizers
-kept whole, buffered scan ports, a balanced clock tree and chains ordered by
-clock branch. The outline was then derived again from the gated netlist and
-frozen (runs/clock_gating.rst).
+The final revision is **signed off**; the base revision is not. The first pass
+routed both revisions to GDS in a first outline and ran `signoff run` on them
+(runs/route.rst). Its misses and the missing clock gating outside the banks led
+to netlist changes: clock gating throughout, register copies in the crossbar,
+the reset synchronizers kept whole, buffered scan ports, a balanced clock tree
+and chains ordered by clock branch. The outline was then derived again from the
+gated netlist and frozen (runs/clock_gating.rst).
 
-In the frozen outline both revisions are now routed to no router violation
-(runs/closure.rst, sections 4 and 6), with the same pins and outline
-(`make check-pins` and sign-off's frozen check pass). Their sign-off runs,
-finished without the ECO, fail on setup in the crossbar (-48.3 ps base,
--82.9 ps final), hold on input ports at the fast corner (-8.6 and -6.0 ps),
-slew on about a hundred nets of weak placement buffers, and one clock pin
-each; routing, DRC, LVS, parasitics, power, IR drop and the function checks
-pass (runs/closure.rst, section 8, and runs/signoff.csv).
+In the frozen outline both revisions are routed to no router violation, with
+the same pins and outline (`make check-pins` and sign-off's frozen check
+pass). The finish stage ends with a threshold-voltage ECO (`PAU_ECO=vt`,
+flow/eco_vt.tcl): on the extracted wires it gives cells their LVT, SLVT or
+RVT twin, which share one abstract in the kit, so no cell moves and no wire
+is drawn again (runs/closure.rst, section 10).
 
-The finish-stage ECO (`PAU_ECO=1`) repairs these misses on the extracted
-wires, with the port reference that sign-off chooses, and reaches +35.1 ps
-setup and +10.0 ps hold on the base and +35.5 and +10.0 ps on the final
-revision before its routing. Its routing redraws every net. On the final
-revision it routed to no violation and was finished (run eco-7402009,
-runs/closure.rst section 9), but sign-off's slack check on that layout read
-setup -168.7 ps and hold -13.8 ps, worse than without the ECO, and 86 slew
-pins against 343: the new route is not the one that the ECO repaired on. The
-layouts without the ECO stay the best of both revisions.
+- **Final revision: SIGNOFF PASS** (`signoff run signoff/pau_final.toml`,
+  29 checks passed). It was routed a second time
+  from a global route stage that repairs with a 30 % slew margin, gives the
+  flip-flops far from their clock driver a buffer of their own, times the
+  ports from sign-off's reference register and weighs resistance when it
+  assigns layers (run route-2bc17f7, runs/closure.rst section 11). With the
+  ECO, sign-off reads setup +2.8 ps and hold +4.0 ps, no slew pin and no
+  clock pin over its limit.
+- **Base revision: not signed off** (SIGNOFF OPEN, every miss on the
+  pending list). It keeps its first route (run route-f913601), finished with
+  the ECO (run vt-base-bb26bac): setup +0.5 ps, hold -3.8 ps on two scan-in
+  endpoints, 254 slew pins at SS and the reset synchronizer's clock pin at
+  75.7 ps at TT. The global route stage that cleared these on the final
+  revision has been run on the base (run grt-2bc17f7), but the base has not
+  been routed from it.
+
+The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
+then routes the whole design again, did not converge: its new route was not
+the one that it had repaired on.
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -58,73 +71,72 @@ the outline and pins never change.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the layout. "Routed"
-is the layout of run route-f913601 (flow of commit f913601), finished without
-the ECO by the finish stage of commit ca3bda9; sign-off figures are from
-`signoff run --record` on it (runs/signoff.csv, runs/closure.rst section 8).
+Each figure names the run that made it. "Base" is the layout of run
+vt-base-bb26bac: the route of run route-f913601 (flow of commit f913601),
+finished with the threshold-voltage ECO of commit bb26bac. "Final" is the
+layout of run route-2bc17f7: the final revision routed a second time from the
+global route stage of commit 2bc17f7 and finished with the same ECO.
+Sign-off figures are from `signoff run --record` on them (runs/signoff.csv,
+runs/closure.rst sections 10 and 11).
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | -48.3 ps (108 endpoints) | -82.9 ps (338 endpoints) | signoff run, routed |
-| Hold slack, fast corner | >= 0 | -8.6 ps (47 endpoints, scan-in) | -6.0 ps (6 endpoints, scan-in) | signoff run, routed |
-| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks, routed |
-| Slew, capacitance, fanout, both modes | no pin over | 594 pins over slew at SS (worst 505 ps) | 343 pins over slew at SS (worst 405 ps) | signoff run, electrical check, routed |
-| Clock slew, typical corner | <= 60 ps | 76.2 ps, one pin | 83.1 ps, one pin | signoff run, clocks check, routed |
-| Parasitics of every net | all | all | all | signoff run, parasitics check, routed |
-| Static IR drop per rail | <= 3 % | VDD 1.09 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check, routed (estimate: SRAM power is sign-off's 3 mW) |
-| Power on the bench workload | reported | 111.0 mW | 111.5 mW | signoff run, power check, routed, TT (estimate, as above) |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +0.5 ps | +2.8 ps | signoff run |
+| Hold slack, fast corner | >= 0 | -3.8 ps (2 endpoints, scan-in) | +4.0 ps | signoff run |
+| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks |
+| Slew, capacitance, fanout, both modes | no pin over | 254 pins over slew at SS (worst 507 ps) | none | signoff run, electrical check |
+| Clock slew, typical corner | <= 60 ps | 75.7 ps, one pin | pass | signoff run, clocks check |
+| Parasitics of every net | all | all | all | signoff run, parasitics check |
+| Static IR drop per rail | <= 3 % | VDD 1.22 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
+| Power on the bench workload | reported | 111.1 mW | 111.4 mW | signoff run, power check, TT (estimate, as above) |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 9.1 % | 9.2 % | make check-slvt, routed |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 85.7 ps | make check-skew, routed, with its SPEF |
-| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating, routed |
-| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 8,140 (43) | make count-hold, routed |
-| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan, routed |
+| SLVT share of cells | <= 25 % | 9.7 % | 10.3 % | make check-slvt |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 78.7 ps | make check-skew, with the layout's SPEF |
+| Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 7,400 (43) | make count-hold |
+| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Hand-off views read back | every step passes | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.5 ps early | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.1 ps early | make check-views, routed, without the ECO, 849b54c |
-| Pin positions, base against final | identical | 914 entries identical | | make check-pins, routed |
+| Hand-off views read back | every step passes | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.5 ps early | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.2 ps early | make views-write and make check-views |
+| Pin positions, base against final | identical | 914 entries identical | | make check-pins |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
-| SIGNOFF PASS | required | no: open slack, clocks, electrical | no: slack, clocks, electrical | signoff run signoff/pau.toml and signoff/pau_final.toml, routed |
+| SIGNOFF PASS | required | no: open slack, clocks, electrical | yes: SIGNOFF PASS | signoff run signoff/pau.toml and signoff/pau_final.toml |
 
 ## What is open
 
-- **Sign-off of both revisions.** The misses above are listed in
-  `signoff/pending` with their causes. Most slew pins are on placement's
-  BUFx2 and BUFx3 buffers whose own slew was 230 to 320 ps, so that the routed
-  wire took their loads over the limit; the clock pins over 60 ps are
-  registers that the tree clustered far from their leaf buffers; setup misses
-  on the crossbar's credit counts to its bank selects, where global route had
-  read +30 ps; hold misses at the input ports, which the flow timed from the
-  register that the constraints chose at clock tree synthesis, 20.0 ps (base)
-  and 5.5 ps (final) later at FF than the one sign-off chooses.
-- **The ECO's routing.** The ECO routes the whole design again (2 h on 14
-  threads, about 32 GB, one router at a time). On the final revision the
-  routed ECO made setup worse (-168.7 ps on 631 endpoints) and hold worse
-  (-13.8 ps), though slew improved (86 pins). Its paths have not yet been
-  read against the layout without the ECO.
-- **Clock skew.** 74.3 ps (base) and 85.7 ps (final) among the registers of
-  `clk` on the routed layouts at the slow corner, against about 50 ps. The
-  tree is balanced with placement estimates, and the routed clock wires move
-  the groups apart.
-- **Hold buffers.** 8,605 (base) and 8,140 (final) against the aim of 2,500.
+- **Base sign-off.** Hold -3.8 ps at FF on two scan-in endpoints, 254 slew
+  pins at SS and one clock pin at 75.7 ps at TT, each listed in
+  `signoff/pending` with its cause. The threshold-voltage ECO cannot mend
+  them: the hold path's cells are all RVT already, and the slew and the clock
+  pin come from long wires on the resistive lower layers. The global route
+  stage that cleared both on the final revision has been run on the base
+  (run grt-2bc17f7, runs/closure.rst section 11); the base's detailed route
+  from it (about 2 h on 14 threads, 34 GB) has not been run.
+- **Clock skew.** 74.3 ps (base) and 78.7 ps (final) among the registers of
+  `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
+  is balanced with placement estimates, and the routed clock wires move the
+  groups apart.
+- **Hold buffers.** 8,605 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views.** `make views` and `make check-views` run on both
-  revisions' routed layouts, finished without the ECO. The LEF against the
-  DEF, the SDCs, both netlist and SPEF sessions and the slow Liberty views
-  pass. The fast Liberty views fail on one arc, `out_valid[0]`, 5.5 ps
-  (base) and 5.1 ps (final) early, because its output buffer stands about
-  84 um from its pin. The ECO now moves such buffers to their pins
-  (runs/own_checks.rst, section 5).
+- **Hand-off views.** The views of both layouts read back in 5 of 6 steps.
+  The fast Liberty views fail on one arc, `out_valid[0]`, 5.5 ps (base) and
+  5.2 ps (final) early against the check's 5 ps tolerance, because its output
+  buffer stands about 84 um from its pin and the Liberty view has no wire
+  after the last cell. The routing ECO (`PAU_ECO=1`) moves such buffers to
+  their pins; the global route stage does not yet, so the final revision's
+  second route kept the buffer where it was (runs/own_checks.rst, section 5).
+- **Reproduction.** The flow of the current commit routes both revisions
+  from the global route stage of commit 2bc17f7 on, so a clean `make
+  signoff` rebuilds the final revision's recorded layout, and gives the base
+  a new route that has not been seen. It routes each revision once, one
+  router at a time (about 2 h each on 14 threads), and has not been run from
+  a clean checkout.
 - **Final drop and release.** runs/final_drop.rst compares both revisions on
-  the layouts finished without the ECO, which are not signed off. Release 1.0
-  is not made. A `make signoff` from a clean checkout routes each revision,
-  and with the ECO would route each again, at about 3 h a routing run with
-  one router at a time, so it does not complete within one working session
-  of this machine. `PAU_ECO` stays 0 by default until an ECO layout has been
-  routed and signed off.
+  the layouts of section 8 of runs/closure.rst, finished without the ECO.
+  Release 1.0 is not made: the base revision is not signed off.
 
 ## Verification
 
