@@ -31,11 +31,14 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 } else {
     source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-# The flow's own layer capacities, set ahead of its global route
-if {![info exists ::env(PRE_GLOBAL_ROUTE_TCL)] || ![file exists $::env(PRE_GLOBAL_ROUTE_TCL)]} {
-    error "congestion: PRE_GLOBAL_ROUTE_TCL is not set or missing"
+# The flow's own layer capacities, set ahead of its global route. The
+# stage's hook (hooks/grt_stage.tcl) reads this file and then inserts cells
+# and moves port budgets, which this read-only session must not do, so only
+# the layer file is read here.
+if {![info exists ::env(PAU_FLOW)] || ![file exists $::env(PAU_FLOW)/hooks/pre_global_route.tcl]} {
+    error "congestion: PAU_FLOW is not set or has no hooks/pre_global_route.tcl"
 }
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PAU_FLOW)/hooks/pre_global_route.tcl
 tee -variable route_log {global_route -allow_congestion -congestion_iterations 30 -verbose}
 
 # ---------------------------------------------------------------------------
