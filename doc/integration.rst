@@ -23,9 +23,13 @@ revisions (section 2) use one outline, one pin list and one clock structure.
 Every register group that shares a load enable is clock-gated, and the
 registers of ``clk`` are balanced on one tree.
 
-Each figure in these notes names the run that made it. Most come from the
-routed layouts of the frozen outline, finished without the ECO, which are not
-signed off.
+Each figure in these notes names the run that made it. The layouts that
+sign-off recorded are the base revision's first route finished with the
+threshold-voltage ECO (run vt-base-bb26bac, not signed off: hold, slew and
+one clock pin miss) and the final revision's second route finished with the
+same ECO (run route-2bc17f7, signed off). Some figures still come from the
+earlier layouts of the frozen outline, finished without the ECO (run
+route-f913601), and say so.
 
 2. Revisions
 ============
@@ -112,8 +116,12 @@ its request, and every lane can transfer in every cycle.
 The slack of each port group against its budget was measured with OpenSTA on
 the routed layouts of the frozen outline, finished without the ECO (run
 route-f913601, finish stage of commit ca3bda9), one corner a session, with the
-mode's SDC, propagated clocks and the flow's extracted parasitics. These
-layouts are not signed off, and the figures will change with the ECO. Setup
+mode's SDC, propagated clocks and the flow's extracted parasitics. These are
+not the recorded layouts, and the tables below were not measured again on
+them. On the recorded layouts sign-off's slack check, which times every port
+against the same budgets, passes on the final revision (worst setup +2.8 ps,
+worst hold +4.0 ps, both inside the block) and on the base misses hold by
+3.8 ps at FF on ``scan_in[5]`` only. Setup
 slack is the time that the block leaves beyond the budget, and hold slack the
 margin left when inputs change at the edge and outputs are captured at it
 (minimum delay 0). The figures do not include the typical corner. The
@@ -161,7 +169,8 @@ and ``scan_in[14:0]`` are the hold misses of sign-off on these layouts. The
 flow's hold repair timed the inputs from the register that the constraints
 chose at clock tree synthesis, which arrives 20.0 ps (base) and 5.5 ps
 (final) later at FF than the register nearest the routed tree's mean. The
-finish-stage ECO repairs them, but it has not yet been routed. The scan ports
+threshold-voltage ECO of the finish stage repairs them on the recorded
+layouts, except the base's ``scan_in[5]`` (-3.8 ps). The scan ports
 in the shift mode are given in the following table. They were timed with the
 ``scan_en`` case removed, because OpenSTA stops the clock at every gate whose
 test enable is held at 1.
@@ -206,47 +215,47 @@ SRAM clocks are aimed about 35 ps ahead of the registers on purpose. ``pclk``
 drives the 76 flip-flops of the APB bridge and its reset synchronizer through a
 small tree of its own.
 
-The clock arrivals were measured by ``make check-skew`` on the routed layouts
-of the frozen outline, finished without the ECO (run route-f913601), one
-mode and corner a session, with the flow's extracted parasitics. Each figure
+The clock arrivals were measured by ``make check-skew`` on the recorded
+layouts (runs vt-base-bb26bac and route-2bc17f7), one mode and corner a
+session, with the flow's extracted parasitics. Each figure
 is the late rising arrival at a register's clock pin with the SDC's derates,
 counted from the clock pin of the block. The ingress and egress units hold
 the port registers of ``clk`` (lane buffers, ``req_ready`` and the egress
 buffers) together with their other registers, and the APB bridge holds those
 of ``pclk``. Both modes use the same tree, and every gate is open in the
-shift mode, so both modes gave the same figures. The arrivals of ``clk`` are
-given in the following table, in ps.
+shift mode, so both modes gave the same spread. The arrivals of ``clk`` in
+the functional mode are given in the following table, in ps.
 
-.. table:: Arrival of ``clk``, ``make check-skew``, routed layouts, both modes
+.. table:: Arrival of ``clk``, ``make check-skew``, recorded layouts
 
    ========  ======  =====  ===============  ======  ===============  ===============
    Revision  Corner  Mean   All registers    Spread  Ingress unit     Egress unit
    ========  ======  =====  ===============  ======  ===============  ===============
-   Base      SS      563.0  532.9 to 607.3   74.3    546.8 to 591.3   532.9 to 579.9
+   Base      SS      562.8  532.9 to 607.3   74.3    540.1 to 591.4   532.9 to 579.9
    Base      FF      332.6  310.5 to 374.2   63.7    330.9 to 356.3   317.3 to 347.4
-   Final     SS      542.9  513.4 to 599.1   85.7    543.3 to 599.1   515.6 to 550.2
-   Final     FF      319.9  299.5 to 379.4   79.9    318.7 to 379.4   306.0 to 323.0
+   Final     SS      532.5  499.6 to 578.3   78.7    499.6 to 562.2   510.5 to 545.2
+   Final     FF      309.5  291.0 to 347.3   56.2    308.7 to 347.3   300.2 to 318.9
    ========  ======  =====  ===============  ======  ===============  ===============
 
 The arrivals of ``pclk`` are given in the following table, in ps.
 
-.. table:: Arrival of ``pclk``, ``make check-skew``, routed layouts, both modes
+.. table:: Arrival of ``pclk``, ``make check-skew``, recorded layouts
 
    ========  ======  =====  ===============  ======  ===============
    Revision  Corner  Mean   All registers    Spread  APB bridge
    ========  ======  =====  ===============  ======  ===============
    Base      SS      186.3  185.2 to 187.4   2.2     185.2 to 187.4
    Base      FF      104.6  102.9 to 109.1   6.1     102.9 to 109.1
-   Final     SS      186.0  185.0 to 187.2   2.2     185.0 to 187.0
-   Final     FF      104.2  102.6 to 109.4   6.8     102.6 to 109.1
+   Final     SS      185.9  184.8 to 187.1   2.3     184.8 to 187.0
+   Final     FF      104.2  102.8 to 109.3   6.5     102.8 to 109.2
    ========  ======  =====  ===============  ======  ===============
 
 The spread of ``clk`` misses the design plan's aim of about 50 ps. The tree
 was balanced on placement estimates, and the routed clock wires moved the
-groups apart, most in the ingress unit of the final revision. The sign-off's
-``clocks`` check measures the skew of the port registers alone, with its own
-extracted parasitics, against a limit of 5% of the period, and passed on
-both layouts.
+groups apart. The sign-off's ``clocks`` check measures the skew of the port
+registers alone, with its own extracted parasitics, against a limit of 5% of
+the period, and passed on both recorded layouts (30.0 ps on the final
+revision's ``clk`` port registers).
 
 5. Resets
 =========
@@ -505,9 +514,8 @@ supply pins, which is 21 mV at the typical corner (0.7 V) where the drop is
 analysed, with each SRAM taken at 3 mW. The chip's drop above those pins adds
 to the block's, so the chip's own budget must leave room for these 3%. The
 measured figures are given in the following table. They come from ``signoff
-run`` on the routed layouts of the frozen outline, finished without the ECO
-(run route-f913601, record "Closure", section 8). The layouts are not signed
-off, and the ECO will add a few hundred buffers.
+run --record`` on the recorded layouts (runs vt-base-bb26bac and
+route-2bc17f7, record "Closure", sections 10 and 11).
 
 .. table:: Static drop and power
 
@@ -515,9 +523,9 @@ off, and the ECO will add a few hundred buffers.
    Item                                      Base                   Final
    ========================================  =====================  =====================
    Limit per rail                            3% (21 mV)             3% (21 mV)
-   VDD drop, measured at sign-off            1.09% (7.60 mV)        0.97% (6.80 mV)
+   VDD drop, measured at sign-off            1.22% (8.56 mV)        0.97% (6.80 mV)
    VSS drop, measured at sign-off            0.92% (6.46 mV)        0.90% (6.28 mV)
-   Power, bench workload at TT               111.0 mW               111.5 mW
+   Power, bench workload at TT               111.1 mW               111.4 mW
    Of which SRAMs                            82.3 mW                82.3 mW
    ========================================  =====================  =====================
 
@@ -571,18 +579,18 @@ outline pass:
   behind the block's outputs should be checked with the netlist and SPEF.
 - The model has no wire between an output's last cell and its pin. Where that
   wire is long, the arc misses the wire's share of the load, and
-  ``out_valid[0]`` is 5.5 ps (base) and 5.1 ps (final) early at the fast
-  corner with 4 fF on the routed layouts without the ECO. The ECO moves such
-  output buffers to their pins.
+  ``out_valid[0]`` is 5.5 ps (base) and 5.2 ps (final) early at the fast
+  corner with 4 fF on the recorded layouts, against the check's 5 ps. The
+  flow does not yet move such output buffers to their pins before routing.
 - The model counts the clock insertion delay into the setup arcs of ``rst_n``
   and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
   asynchronous and must be timed at the top by their route to the pins only.
 
-``make views`` was run on both routed layouts of the frozen outline, finished
-without the ECO, and ``make check-views`` passed every step on them except the
-fast Liberty check, which failed on the ``out_valid[0]`` arc above. These views
-are of layouts that are not signed off, and must be made again from the
-signed-off databases before use.
+``make views-write`` was run on both recorded layouts, and ``make
+check-views`` passed every step on them except the fast Liberty check, which
+failed on the ``out_valid[0]`` arc above. The final revision's views are of
+its signed-off layout; the base revision's are of a layout that is not signed
+off.
 
 13. Estimates
 =============
@@ -599,12 +607,13 @@ sign-off or with the real memory:
   DRC and LVS take it as a black box, and its power is the specification's
   3 mW. The chip must merge the real memory's layout into the empty cells and
   confirm that its size, pins and obstructions match the abstract.
-- Port slack (section 3.2), clock arrival (section 4), static drop and power
-  (section 11) are measured on the routed layouts finished without the ECO,
-  which are not signed off. The ECO's repairs will change them.
+- Port slack (section 3.2) is measured on the earlier layouts finished
+  without the ECO, not on the recorded ones; sign-off's slack check on the
+  recorded layouts is quoted there instead.
 - Static drop and power take the power of the SRAMs from the specification's
   3 mW each.
 
-Neither revision is signed off. Both are routed in the frozen outline, and
-their sign-off runs fail on setup in the crossbar, hold at the input ports,
-slew and one clock pin each (README, "What is open").
+The final revision is signed off. The base revision is not: its sign-off run
+misses hold by 3.8 ps on two scan-in endpoints, has 254 slew pins at SS and
+one clock pin at 75.7 ps at TT, all listed in ``signoff/pending`` (README,
+"What is open").
