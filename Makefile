@@ -19,6 +19,7 @@
 #   make count-hold         hold buffers ahead of the SRAM inputs (ODB=...)
 #   make check-gating       flip-flops behind clock gates and ungated enables (ODB=...)
 #   make check-skew         clock arrival and skew by group, mode and corner (ODB=..., SPEF=...)
+#   make port-slack         worst setup and hold slack of each port group by mode and corner (ODB=..., SPEF=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
 #   make views-write        the same views of the finished layout as it stands, no stage rebuilt
@@ -62,7 +63,7 @@ endif
 
 .PHONY: synth floorplan place-global place cts grt route finish eco-resume final-rtl ci-flow \
         views signoff check-flow early check-floorplan check-utilization outline unit-sizes pin-table check-slvt check-scan check-reset check-pins count-hold \
-        check-gating check-skew layout-image test model views-write
+        check-gating check-skew layout-image test model views-write port-slack
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -236,6 +237,19 @@ check-gating:
 # run is made before the target fails.
 SKEW_LIMIT_PS ?= 50
 SPEF          ?=
+
+# Worst setup and hold slack of each port group, by mode and corner, for the
+# integration notes (ODB=..., SPEF=...).
+port-slack:
+	@test -n "$(ODB)" -a -n "$(SPEF)" || { echo "port-slack: give ODB= and SPEF=" >&2; exit 1; }
+	@failed=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PAU_MODE=$$mode PAU_CORNER=$$corner \
+	            $(call RUN,scripts/port_slack.tcl,port_slack_$${mode}_$${corner}) || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
 
 check-skew:
 	@failed=0; \

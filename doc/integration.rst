@@ -110,36 +110,32 @@ input port to an output port. The winners of vertex ``v`` always leave on lane
 each lane on its own. An uncontended winner transfers at egress 9 cycles after
 its request, and every lane can transfer in every cycle.
 
-3.2 Budgets as met on the routed layouts
-----------------------------------------
+3.2 Budgets as met on the recorded layouts
+------------------------------------------
 
-The slack of each port group against its budget was measured with OpenSTA on
-the routed layouts of the frozen outline, finished without the ECO (run
-route-f913601, finish stage of commit ca3bda9), one corner a session, with the
-mode's SDC, propagated clocks and the flow's extracted parasitics. These are
-not the recorded layouts, and the tables below were not measured again on
-them. On the recorded layouts sign-off's slack check, which times every port
-against the same budgets, passes on the final revision (worst setup +2.8 ps,
-worst hold +4.0 ps, both inside the block) and on the base misses hold by
-3.8 ps at FF on ``scan_in[5]`` only. Setup
-slack is the time that the block leaves beyond the budget, and hold slack the
-margin left when inputs change at the edge and outputs are captured at it
-(minimum delay 0). The figures do not include the typical corner. The
-functional mode of the base revision is given in the following table, in ps.
+The slack of each port group against its budget was measured by ``make
+port-slack`` (``scripts/port_slack.tcl``) on the recorded layouts, one mode
+and corner a session, with the mode's SDC, propagated clocks and the flow's
+extracted parasitics; the SDC chooses each clock's reference register on the
+tree of the session, as sign-off does. Setup slack is the time that the block
+leaves beyond the budget, and hold slack the margin left when inputs change
+at the edge and outputs are captured at it (minimum delay 0). The figures do
+not include the typical corner. The functional mode of the base revision is
+given in the following table, in ps.
 
-.. table:: Port slack, functional mode, routed base revision
+.. table:: Port slack, functional mode, base revision (run vt-base-bb26bac)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     69.2      347.4     16.5     -7.5
-   ``req_ready``            555     313.8     414.6     122.5    65.6
-   Egress outputs           500     161.7     352.3     71.0     32.0
-   ``out_ready``            555     138.3     310.1     15.3     -1.6
+   Ingress inputs           445     69.4      348.6     16.4     3.1
+   ``req_ready``            555     313.5     413.4     122.8    64.5
+   Egress outputs           500     161.5     351.1     71.2     30.9
+   ``out_ready``            555     123.2     306.3     26.7     3.8
    APB inputs               5,000   4,681.5   4,824.0   53.1     16.2
    APB outputs              5,000   4,827.1   4,894.3   86.9     40.2
-   ``scan_in[14:0]``        555.5   226.7     381.3     17.4     -8.6
-   ``scan_out[14:0]``       555.5   292.5     396.3     99.2     46.0
+   ``scan_in[14:0]``        555.5   226.9     382.5     30.6     -3.8
+   ``scan_out[14:0]``       555.5   292.3     395.0     99.3     44.9
    ``scan_in[15]``          5,000   4,814.1   4,882.7   41.8     23.7
    ``scan_out[15]``         5,000   4,762.8   4,852.5   168.6    93.3
    =======================  ======  ========  ========  =======  =======
@@ -147,51 +143,53 @@ functional mode of the base revision is given in the following table, in ps.
 The functional mode of the final revision is given in the following table, in
 ps.
 
-.. table:: Port slack, functional mode, routed final revision
+.. table:: Port slack, functional mode, final revision (run route-2bc17f7)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     51.5      335.0     27.0     -4.4
-   ``req_ready``            555     284.0     372.5     128.3    69.2
-   Egress outputs           500     150.1     345.4     70.6     31.9
-   ``out_ready``            555     140.6     321.0     25.6     4.5
-   APB inputs               5,000   4,659.8   4,807.8   54.0     17.7
-   APB outputs              5,000   4,818.7   4,895.1   87.0     40.0
-   ``scan_in[14:0]``        555.5   202.9     380.8     1.5      -6.0
-   ``scan_out[14:0]``       555.5   308.9     410.1     103.2    48.5
-   ``scan_in[15]``          5,000   4,840.9   4,905.3   24.6     5.6
-   ``scan_out[15]``         5,000   4,783.3   4,868.3   150.1    80.7
+   Ingress inputs           445     57.8      332.2     50.4     7.6
+   ``req_ready``            555     300.0     392.1     128.2    71.9
+   Egress outputs           500     166.2     343.3     72.8     36.3
+   ``out_ready``            555     120.0     316.6     47.5     8.5
+   APB inputs               5,000   4,658.8   4,807.5   53.8     17.7
+   APB outputs              5,000   4,819.5   4,893.4   87.2     40.3
+   ``scan_in[14:0]``        555.5   206.6     376.6     10.9     4.0
+   ``scan_out[14:0]``       555.5   302.8     409.6     104.6    51.6
+   ``scan_in[15]``          5,000   4,839.1   4,904.0   25.6     6.7
+   ``scan_out[15]``         5,000   4,753.1   4,856.4   177.7    92.0
    =======================  ======  ========  ========  =======  =======
 
-The negative hold figures at FF on the ingress inputs, ``out_ready`` (base)
-and ``scan_in[14:0]`` are the hold misses of sign-off on these layouts. The
-flow's hold repair timed the inputs from the register that the constraints
-chose at clock tree synthesis, which arrives 20.0 ps (base) and 5.5 ps
-(final) later at FF than the register nearest the routed tree's mean. The
-threshold-voltage ECO of the finish stage repairs them on the recorded
-layouts, except the base's ``scan_in[5]`` (-3.8 ps). The scan ports
-in the shift mode are given in the following table. They were timed with the
-``scan_en`` case removed, because OpenSTA stops the clock at every gate whose
-test enable is held at 1.
+The one negative figure, hold at FF on the base's ``scan_in[14:0]``
+(-3.8 ps, ``scan_in[5]``), is the base's sign-off hold miss; sign-off read
+the same figure. The final revision's worst hold at FF on the same ports is
++4.0 ps, as in its sign-off run. The scan ports in the shift mode are given in
+the following table. They were timed with the ``scan_en`` case removed,
+because OpenSTA stops the clock at every gate whose test enable is held at 1.
 
-.. table:: Scan port slack, shift mode, routed layouts
+.. table:: Scan port slack, shift mode, recorded layouts
 
    ========  ====================  ======  ========  ========  =======  =======
    Revision  Ports                 Budget  Setup SS  Setup FF  Hold SS  Hold FF
    ========  ====================  ======  ========  ========  =======  =======
-   Base      ``scan_in[14:0]``     5,000   4,655.2   4,814.9   37.8     6.5
-   Base      ``scan_out[14:0]``    5,000   4,753.0   4,851.7   78.7     30.9
+   Base      ``scan_in[14:0]``     5,000   4,656.1   4,815.2   49.7     9.9
+   Base      ``scan_out[14:0]``    5,000   4,752.1   4,851.3   80.2     31.2
    Base      ``scan_in[15]``       5,000   4,814.4   4,878.7   48.3     30.2
    Base      ``scan_out[15]``      5,000   4,762.5   4,856.5   162.1    86.8
-   Final     ``scan_in[14:0]``     5,000   4,642.0   4,816.2   17.3     4.4
-   Final     ``scan_out[14:0]``    5,000   4,758.8   4,863.6   87.4     38.2
-   Final     ``scan_in[15]``       5,000   4,840.3   4,900.7   31.7     12.6
-   Final     ``scan_out[15]``      5,000   4,784.0   4,872.8   143.0    73.7
+   Final     ``scan_in[14:0]``     5,000   4,636.1   4,807.0   27.6     19.5
+   Final     ``scan_out[14:0]``    5,000   4,762.3   4,868.2   87.9     36.1
+   Final     ``scan_in[15]``       5,000   4,838.4   4,899.2   32.8     13.9
+   Final     ``scan_out[15]``      5,000   4,753.8   4,861.2   170.5    84.9
    ========  ====================  ======  ========  ========  =======  =======
 
-In the shift mode every other port had at least 4.3 ns of setup slack, and at
-least 7.6 ps (base) and 6.0 ps (final) of hold slack.
+These sessions differ from sign-off's shift mode, which keeps the
+``scan_en`` case: without it the clock reaches the gated registers, and the
+SDC chooses another reference register (``u_regs/u_request_sync.stage_second``
+at FF on the base). Sign-off's shift mode read the base's ``scan_in[5]`` at
+-3.8 ps, as in the functional mode, and this table +9.9 ps.
+
+In the shift mode every other port had at least 4.3 ns of setup slack, and
+at least 16.8 ps (base) and 20.8 ps (final) of hold slack.
 
 4. Clocks
 =========
@@ -607,9 +605,6 @@ sign-off or with the real memory:
   DRC and LVS take it as a black box, and its power is the specification's
   3 mW. The chip must merge the real memory's layout into the empty cells and
   confirm that its size, pins and obstructions match the abstract.
-- Port slack (section 3.2) is measured on the earlier layouts finished
-  without the ECO, not on the recorded ones; sign-off's slack check on the
-  recorded layouts is quoted there instead.
 - Static drop and power take the power of the SRAMs from the specification's
   3 mW each.
 
