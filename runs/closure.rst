@@ -828,6 +828,16 @@ global route stage.
   revision, against 15.3 ps on its routed tree), so the hold repair at the
   finish stage carries most of the input ports' hold; it did on the final
   revision (-19.6 to +4.0 ps at sign-off).
+- **A units defect in the threshold-voltage ECO.** ``flow/eco_vt.tcl``
+  passes its setup and hold targets to ``find_timing_paths -slack_max`` in
+  seconds and compares pins' ``slack_min`` scaled by 1e12, while both are in
+  the libraries' unit, ps (found when ``make port-slack`` read the same
+  property in ps). So the ECO worked to 0 ps, not to its +5 ps setup and
+  +3 ps hold targets, and its hold step left an endpoint as soon as its
+  slack was positive; that is why the layouts end at +0.5 to +2.8 ps of setup
+  in its view. The signed-off final layout was made with that script, so it
+  is kept as it is in the commit that rebuilds that layout; the fix goes in
+  with the base revision's next route.
 - **Output buffers.** The global route stage does not move an output
   buffer that stands far from its pin, so the final revision's fast Liberty
   view is 5.2 ps early on ``out_valid[0]`` against the view check's 5 ps.
