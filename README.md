@@ -113,6 +113,10 @@ runs/closure.rst sections 10 and 11).
   stage that cleared both on the final revision has been run on the base
   (run grt-2bc17f7, runs/closure.rst section 11); the base's detailed route
   from it (about 2 h on 14 threads, 34 GB) has not been run.
+- **ECO targets.** The threshold-voltage ECO passes its +5 ps setup and
+  +3 ps hold targets in seconds where the tools take ps, so it works to 0 ps
+  (runs/closure.rst, section 12). It stays so in this commit because it made
+  the signed-off final layout; the fix goes in with the base's next route.
 - **Clock skew.** 74.3 ps (base) and 78.7 ps (final) among the registers of
   `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
   is balanced with placement estimates, and the routed clock wires move the
