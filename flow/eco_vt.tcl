@@ -41,6 +41,16 @@ foreach name {PAU_VT_SETUP_TARGET PAU_VT_HOLD_TARGET PAU_VT_CLOCK_SLEW_LIMIT} {
 if {![info exists ::pau_vt_sdc] || ![file exists $::pau_vt_sdc]} {
     error "eco_vt: ::pau_vt_sdc names no SDC file"
 }
+# Units. The targets are in ps. find_timing_paths -slack_max and the slack
+# and slew properties of a pin take and give times in the user's units, which
+# the ASAP7 Liberty sets to ps; sta::worst_slack_cmd gives seconds, which
+# pau_vt_worst scales to ps. Up to commit 590addd this script passed its
+# targets in seconds to the first kind (runs/closure.rst, section 12), so it
+# worked to 0 ps. The check below stops the ECO if the user's time unit is
+# not 1 ps.
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+    error "eco_vt: the user's time unit is [sta::unit_scale time] s, the targets are in ps"
+}
 set vt_setup_target [expr {double($::env(PAU_VT_SETUP_TARGET))}]
 set vt_hold_target  [expr {double($::env(PAU_VT_HOLD_TARGET))}]
 set vt_clock_slew   [expr {double($::env(PAU_VT_CLOCK_SLEW_LIMIT))}]
@@ -114,7 +124,7 @@ proc pau_vt_path_cells {path_end} {
 proc pau_vt_paths {side slack} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max [expr {$slack * 1e-12}]] {
+                          -endpoint_path_count 1 -slack_max $slack] {
         lappend paths [list [get_full_name [get_property $path_end endpoint]] [pau_vt_path_cells $path_end]]
     }
     return $paths
@@ -254,7 +264,7 @@ pau_vt_report "after setup, data paths"
 # setup slack and keeps hold (pau_vt_try_clock).
 for {set pass 1} {$pass <= 4} {incr pass} {
     set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$vt_setup_target * 1e-12}]]
+                  -slack_max $vt_setup_target]
     set pairs {}
     foreach path_end $ends {
         set start [get_property $path_end startpoint]
@@ -365,7 +375,7 @@ for {set round 1} {$round <= 2} {incr round} {
                     set endpoint [get_ports $endpoint_name]
                 }
                 foreach name $names {
-                    if {[get_property $endpoint slack_min] * 1e12 >= $vt_hold_target} break
+                    if {[get_property $endpoint slack_min] >= $vt_hold_target} break
                     incr changed [pau_vt_try_hold $name slower $endpoint $setup_floor $vt_hold_target]
                 }
                 # Then, in the functional constants, the capture register's
@@ -375,7 +385,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 if {$mode eq "func" && [string first / $endpoint_name] >= 0} {
                     set capture [get_full_name [get_cells -of_objects $endpoint]]
                     foreach name [lrange [pau_vt_clock_cells $capture] 0 5] {
-                        if {[get_property $endpoint slack_min] * 1e12 >= $vt_hold_target} break
+                        if {[get_property $endpoint slack_min] >= $vt_hold_target} break
                         if {[pau_vt_try_hold $name faster $endpoint $setup_floor $vt_hold_target]} {
                             puts "eco_vt: clock cell $name faster for the hold of $endpoint_name"
                             incr ::pau_vt_hold_clock_cells
