@@ -276,6 +276,7 @@ views-write:
 	@test -f $(RESULTS)/6_final.odb || { echo "views-write: $(RESULTS)/6_final.odb is missing" >&2; exit 1; }
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=layout VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_layout)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=slow VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_slow)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=typ VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_typ)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb VIEW=fast VIEW_DIR=$(VIEW_DIR) $(call RUN,scripts/views.tcl,views_fast)
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/pau.gds
 	cp constraints/pau_func.sdc constraints/pau_shift.sdc $(VIEW_DIR)/
@@ -343,7 +344,7 @@ CHECK_RUN  = $(ORFS) WORK_HOME=$(CHECK_DIR) NUM_CORES=2 run \
 
 # The liberty check of a corner reads the port times that the netlist check
 # of that corner writes. Every step runs before the target fails.
-CHECK_VIEWS_STEPS := layout sdc netlist:slow liberty:slow netlist:fast liberty:fast
+CHECK_VIEWS_STEPS := layout sdc netlist:slow liberty:slow netlist:typ liberty:typ netlist:fast liberty:fast
 
 check-views:
 	@failed=0; \

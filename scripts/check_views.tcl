@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # Runs in the flow's environment (make check-views). CHECK is "layout" (LEF
 # against DEF), "sdc" (the shift SDC), or "netlist" or "liberty" for one
-# VIEW_CORNER (slow, fast). The liberty check reads the netlist check's port
+# VIEW_CORNER (slow, typ, fast). The liberty check reads the netlist check's port
 # times.
 
 foreach name {CHECK VIEW_DIR CHECK_DIR} {
@@ -52,6 +52,7 @@ proc read_kit_lefs {} {
 proc read_corner_libraries {corner} {
     switch -- $corner {
         slow    { set libraries $::env(SLOW_LIB_FILES) }
+        typ     { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
         fast    { set libraries $::env(FAST_LIB_FILES) }
         default { error "check_views: unknown corner $corner" }
     }

@@ -2,7 +2,8 @@
 # views.tcl  Hand-off views of a routed database
 # ---------------------------------------------------------------------------
 # Runs in the flow's environment (make views). VIEW is "layout" for the LEF,
-# DEF, netlist and SPEF, or a corner (slow, fast) for that corner's Liberty.
+# DEF, netlist and SPEF, or a corner (slow, typ, fast) for that corner's
+# Liberty. The typical corner is sign-off's corner for power and IR drop.
 
 foreach name {ODB_FILE VIEW VIEW_DIR PAU_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,6 +22,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 switch -- $::env(VIEW) {
     layout  -
     slow    { set libraries $::env(SLOW_LIB_FILES) }
+    typ     { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
     fast    { set libraries $::env(FAST_LIB_FILES) }
     default { error "views: unknown view $::env(VIEW)" }
 }
