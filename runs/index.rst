@@ -69,6 +69,7 @@ without the 16 SRAMs (11,235.8 um2).
    route-2bc17f7         final     det. route   .       .        .          .         0       .           closure.rst
    vt-base-bb26bac       base      sign-off     +0.5    0        -3.8       .         0       10,239      closure.rst
    route-2bc17f7         final     sign-off     +2.8    0        +4.0       .         0       10,775      closure.rst
+   vt-final-54125c9      final     sign-off     +5.9    0        +6.4       .         0       10,775      closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -131,6 +132,8 @@ hook (slew margin, clock sink buffers, sign-off's port reference,
 resistance-aware layers) on the clock tree databases of ``grt-f913601``, each
 in a folder of its own; ``route-2bc17f7`` is the final revision routed from
 it and finished with the threshold-voltage ECO of commit bb26bac.
+``vt-final-54125c9`` is the same route finished again with the ECO of commit
+54125c9, whose targets are passed in ps, and ``signoff run --record``.
 
 The records are listed below.
 
