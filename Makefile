@@ -32,7 +32,7 @@
 #   make eco-resume         the routing ECO (PAU_ECO=1) again from its routed database, REV=base|final
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
 #
-#   REV=base|final, NUM_CORES=8 (global route: GRT_CORES=4, finish: FINISH_CORES=14), ODB=... for the checks
+#   REV=base|final, NUM_CORES=8 (global route: GRT_CORES=4, route: ROUTE_CORES=14, finish: FINISH_CORES=14), ODB=... for the checks
 # ---------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -97,8 +97,13 @@ GRT_CORES   ?= 4
 grt: cts
 	$(ORFS) NUM_CORES=$(GRT_CORES) grt
 
+# Detailed routing takes about 33 GB whatever its thread count, so one router
+# runs at a time, on 14 of the machine's 15 cores. The recorded layouts of
+# both revisions (route-2bc17f7) were routed on 14 threads.
+ROUTE_CORES ?= 14
+
 route: grt
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # The finish stage's ECO is by default the threshold-voltage one
 # (PAU_ECO=vt), which draws no wire. PAU_ECO=1 routes the whole design
