@@ -168,3 +168,21 @@ export PAU_FILL_CELLS        = $(FILL_CELLS)
 export PAU_VT_SETUP_TARGET   ?= 5
 export PAU_VT_HOLD_TARGET    ?= 3
 export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
+
+# Slew buffers ahead of the threshold-voltage ECO (PAU_ECO=vt, PAU_ECO_SLEW=1,
+# flow/eco_slew.tcl): on a net with an input pin over the specification's
+# 320 ps at the slow corner, the loads over 85 % of it get a BUFx4f for each
+# group of at most 12, and the design is routed again (PAU_SLEW_ROUTE: all
+# wires, or the changed nets' only, which this OpenROAD build's router does
+# not honour). Where no pin is over the limit nothing changes. The share
+# takes in the loads just under the limit on the same wire, which the new
+# route could take over it. The group size keeps each new net short; it is a
+# choice for the four nets of the base revision's second route, not a
+# measured optimum. It is off by default: no run of it has reached the end
+# of its routing yet (runs/closure.rst, section 13), and the recorded
+# layouts were finished without it.
+export PAU_ECO_SLEW          ?= 0
+export PAU_SLEW_ROUTE        ?= all
+export PAU_SLEW_LIMIT         = 320
+export PAU_SLEW_LOAD_SHARE    = 0.85
+export PAU_SLEW_GROUP         = 12

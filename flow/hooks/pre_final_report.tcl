@@ -113,6 +113,12 @@ report_tns
 # (eco_vt.tcl). The stage's final report then extracts and writes the same
 # layout with the new masters.
 if {[env_var_equals PAU_ECO vt]} {
+    # Loads over the slew limit at the far ends of long routed nets get a
+    # buffer first, routed among the kept wires (eco_slew.tcl); nothing
+    # changes where no pin is over the limit.
+    if {[env_var_equals PAU_ECO_SLEW 1]} {
+        source $::env(PAU_FLOW)/eco_slew.tcl
+    }
     set ::pau_vt_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     source $::env(PAU_FLOW)/eco_vt.tcl
     pau_port_budgets_restore
@@ -122,14 +128,6 @@ if {[env_var_equals PAU_ECO vt]} {
 # ---------------------------------------------------------------------------
 # Snapshot of cells and connections
 # ---------------------------------------------------------------------------
-
-proc pau_eco_cells {block} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
-}
 
 proc pau_eco_nets {block} {
     set nets [dict create]
@@ -144,6 +142,7 @@ proc pau_eco_nets {block} {
     return $nets
 }
 
+source $::env(PAU_FLOW)/eco_route.tcl
 set cells_before [pau_eco_cells $block]
 set nets_before  [pau_eco_nets $block]
 
@@ -333,23 +332,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Only new and resized cells move. Cells moved by legalization lost the pin
-# access of their neighbours' wires in the first trial (DRT-1231).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict get $cells_before $name] eq $now} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only new and resized cells move (eco_route.tcl).
+pau_eco_legalize_new $block $cells_before
 
 # ---------------------------------------------------------------------------
 # Wires of changed nets
@@ -379,15 +363,7 @@ dict for {name cell} $cells_after {
 # point in the third pass (DRT-1231) although no cell beside them had
 # changed, and the router started over. The flow's own routing, which keeps
 # no wire, never met DRT-1231.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
+set destroyed [pau_eco_destroy_wires $block]
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
 
 # Guides come from a global route of the whole design, as in the flow's own
@@ -399,40 +375,7 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
 # Routing, fill and supplies
 # ---------------------------------------------------------------------------
 
-# A pin that lost its access point stops the router (DRT-1231). Remove the
-# wire of that pin's net as well and route again, twice at most.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-set log_file [lindex [glob -nocomplain $::env(LOG_DIR)/6_report.tmp.log $::env(LOG_DIR)/6_report.log] 0]
-if {$log_file eq ""} {
-    error "eco: no log of this stage in $::env(LOG_DIR)"
-}
-for {set attempt 1} {1} {incr attempt} {
-    set log_start [file size $log_file]
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-        error "eco: detailed routing stopped: $message"
-    }
-    set handle [open $log_file r]
-    seek $handle $log_start
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-        error "eco: DRT-1231 without a pin name in $log_file"
-    }
-    foreach {line pin_name} $pins {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin_name"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: attempt $attempt, wire of [$net getName] removed for $pin_name"
-    }
-}
+pau_eco_detailed_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 # The routed database is written before anything else can stop the stage,
 # and what follows routing is a file of its own (eco_finish.tcl), read only
 # once routing has ended. A failure after routing then costs no routing run
