@@ -24,10 +24,10 @@ Every register group that shares a load enable is clock-gated, and the
 registers of ``clk`` are balanced on one tree.
 
 Each figure in these notes names the run that made it. The layouts that
-sign-off recorded are the base revision's first route finished with the
-threshold-voltage ECO (run vt-base-bb26bac, not signed off: hold, slew and
-one clock pin miss) and the final revision's second route finished with the
-same ECO (run route-2bc17f7, signed off). Some figures still come from the
+sign-off recorded are the second routes of both revisions (run
+route-2bc17f7), finished with the threshold-voltage ECO of commit 54125c9:
+run vt-base-54125c9 (not signed off: 33 pins over the slew limit at SS) and
+run vt-final-54125c9 (signed off). Some figures still come from the
 earlier layouts of the frozen outline, finished without the ECO (run
 route-f913601), and say so.
 
@@ -123,47 +123,47 @@ at the edge and outputs are captured at it (minimum delay 0). The figures do
 not include the typical corner. The functional mode of the base revision is
 given in the following table, in ps.
 
-.. table:: Port slack, functional mode, base revision (run vt-base-bb26bac)
+.. table:: Port slack, functional mode, base revision (run vt-base-54125c9)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     69.4      348.6     16.4     3.1
-   ``req_ready``            555     313.5     413.4     122.8    64.5
-   Egress outputs           500     161.5     351.1     71.2     30.9
-   ``out_ready``            555     123.2     306.3     26.7     3.8
-   APB inputs               5,000   4,681.5   4,824.0   53.1     16.2
-   APB outputs              5,000   4,827.1   4,894.3   86.9     40.2
-   ``scan_in[14:0]``        555.5   226.9     382.5     30.6     -3.8
-   ``scan_out[14:0]``       555.5   292.3     395.0     99.3     44.9
-   ``scan_in[15]``          5,000   4,814.1   4,882.7   41.8     23.7
-   ``scan_out[15]``         5,000   4,762.8   4,852.5   168.6    93.3
+   Ingress inputs           445     68.2      345.1     51.5     15.1
+   ``req_ready``            555     319.5     415.2     113.3    57.4
+   Egress outputs           500     176.9     346.9     78.7     33.2
+   ``out_ready``            555     100.3     303.9     35.0     10.9
+   APB inputs               5,000   4,681.2   4,823.9   53.9     16.2
+   APB outputs              5,000   4,827.1   4,894.0   87.0     40.3
+   ``scan_in[14:0]``        555.5   224.3     374.3     25.9     5.5
+   ``scan_out[14:0]``       555.5   251.7     377.5     112.2    52.5
+   ``scan_in[15]``          5,000   4,831.7   4,903.7   32.7     7.1
+   ``scan_out[15]``         5,000   4,737.8   4,845.9   192.5    100.5
    =======================  ======  ========  ========  =======  =======
 
 The functional mode of the final revision is given in the following table, in
 ps.
 
-.. table:: Port slack, functional mode, final revision (run route-2bc17f7)
+.. table:: Port slack, functional mode, final revision (run vt-final-54125c9)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     57.8      332.2     50.4     7.6
-   ``req_ready``            555     300.0     392.1     128.2    71.9
-   Egress outputs           500     166.2     343.3     72.8     36.3
-   ``out_ready``            555     120.0     316.6     47.5     8.5
+   Ingress inputs           445     41.0      336.5     52.8     10.1
+   ``req_ready``            555     310.3     391.2     124.3    67.9
+   Egress outputs           500     172.0     341.2     76.2     33.8
+   ``out_ready``            555     103.9     314.6     51.9     14.8
    APB inputs               5,000   4,658.8   4,807.5   53.8     17.7
    APB outputs              5,000   4,819.5   4,893.4   87.2     40.3
-   ``scan_in[14:0]``        555.5   206.6     376.6     10.9     4.0
-   ``scan_out[14:0]``       555.5   302.8     409.6     104.6    51.6
-   ``scan_in[15]``          5,000   4,839.1   4,904.0   25.6     6.7
+   ``scan_in[14:0]``        555.5   197.5     377.9     17.0     8.5
+   ``scan_out[14:0]``       555.5   304.7     406.7     107.9    49.1
+   ``scan_in[15]``          5,000   4,826.7   4,900.6   35.4     9.6
    ``scan_out[15]``         5,000   4,753.1   4,856.4   177.7    92.0
    =======================  ======  ========  ========  =======  =======
 
-The one negative figure, hold at FF on the base's ``scan_in[14:0]``
-(-3.8 ps, ``scan_in[5]``), is the base's sign-off hold miss; sign-off read
-the same figure. The final revision's worst hold at FF on the same ports is
-+4.0 ps, as in its sign-off run. The scan ports in the shift mode are given in
+Every figure is positive. The worst, hold at FF on the base's
+``scan_in[14:0]`` (+5.5 ps) and on the final revision's ``scan_in[14:0]``
+(+8.5 ps), lie near the sign-off runs' worst hold (+3.4 ps and +6.4 ps),
+which sign-off reads on its own extraction. The scan ports in the shift mode are given in
 the following table. They were timed with the ``scan_en`` case removed,
 because OpenSTA stops the clock at every gate whose test enable is held at 1.
 
@@ -172,24 +172,22 @@ because OpenSTA stops the clock at every gate whose test enable is held at 1.
    ========  ====================  ======  ========  ========  =======  =======
    Revision  Ports                 Budget  Setup SS  Setup FF  Hold SS  Hold FF
    ========  ====================  ======  ========  ========  =======  =======
-   Base      ``scan_in[14:0]``     5,000   4,656.1   4,815.2   49.7     9.9
-   Base      ``scan_out[14:0]``    5,000   4,752.1   4,851.3   80.2     31.2
-   Base      ``scan_in[15]``       5,000   4,814.4   4,878.7   48.3     30.2
-   Base      ``scan_out[15]``      5,000   4,762.5   4,856.5   162.1    86.8
-   Final     ``scan_in[14:0]``     5,000   4,636.1   4,807.0   27.6     19.5
-   Final     ``scan_out[14:0]``    5,000   4,762.3   4,868.2   87.9     36.1
-   Final     ``scan_in[15]``       5,000   4,838.4   4,899.2   32.8     13.9
+   Base      ``scan_in[14:0]``     5,000   4,656.1   4,804.5   46.7     18.3
+   Base      ``scan_out[14:0]``    5,000   4,708.9   4,836.3   91.4     39.7
+   Base      ``scan_in[15]``       5,000   4,831.5   4,899.1   39.6     14.1
+   Base      ``scan_out[15]``      5,000   4,738.0   4,850.5   185.6    93.6
+   Final     ``scan_in[14:0]``     5,000   4,632.9   4,806.7   32.8     20.9
+   Final     ``scan_out[14:0]``    5,000   4,758.3   4,866.9   92.1     36.7
+   Final     ``scan_in[15]``       5,000   4,826.0   4,895.9   42.6     16.8
    Final     ``scan_out[15]``      5,000   4,753.8   4,861.2   170.5    84.9
    ========  ====================  ======  ========  ========  =======  =======
 
 These sessions differ from sign-off's shift mode, which keeps the
 ``scan_en`` case: without it the clock reaches the gated registers, and the
-SDC chooses another reference register (``u_regs/u_request_sync.stage_second``
-at FF on the base). Sign-off's shift mode read the base's ``scan_in[5]`` at
--3.8 ps, as in the functional mode, and this table +9.9 ps.
+SDC chooses another reference register on the tree of the session.
 
 In the shift mode every other port had at least 4.3 ns of setup slack, and
-at least 16.8 ps (base) and 20.8 ps (final) of hold slack.
+at least 20.4 ps (base) and 21.3 ps (final) of hold slack.
 
 4. Clocks
 =========
@@ -214,7 +212,7 @@ drives the 76 flip-flops of the APB bridge and its reset synchronizer through a
 small tree of its own.
 
 The clock arrivals were measured by ``make check-skew`` on the recorded
-layouts (runs vt-base-bb26bac and route-2bc17f7), one mode and corner a
+layouts (runs vt-base-54125c9 and vt-final-54125c9), one mode and corner a
 session, with the flow's extracted parasitics. Each figure
 is the late rising arrival at a register's clock pin with the SDC's derates,
 counted from the clock pin of the block. The ingress and egress units hold
@@ -229,10 +227,10 @@ the functional mode are given in the following table, in ps.
    ========  ======  =====  ===============  ======  ===============  ===============
    Revision  Corner  Mean   All registers    Spread  Ingress unit     Egress unit
    ========  ======  =====  ===============  ======  ===============  ===============
-   Base      SS      562.8  532.9 to 607.3   74.3    540.1 to 591.4   532.9 to 579.9
-   Base      FF      332.6  310.5 to 374.2   63.7    330.9 to 356.3   317.3 to 347.4
-   Final     SS      532.5  499.6 to 578.3   78.7    499.6 to 562.2   510.5 to 545.2
-   Final     FF      309.5  291.0 to 347.3   56.2    308.7 to 347.3   300.2 to 318.9
+   Base      SS      557.0  531.5 to 597.8   66.3    531.5 to 573.4   536.2 to 582.4
+   Base      FF      324.7  305.5 to 357.9   52.4    318.2 to 340.7   314.0 to 354.2
+   Final     SS      531.7  499.6 to 569.9   70.3    499.6 to 553.7   510.5 to 545.2
+   Final     FF      309.3  291.0 to 345.3   54.2    307.1 to 345.3   300.2 to 318.9
    ========  ======  =====  ===============  ======  ===============  ===============
 
 The arrivals of ``pclk`` are given in the following table, in ps.
@@ -242,8 +240,8 @@ The arrivals of ``pclk`` are given in the following table, in ps.
    ========  ======  =====  ===============  ======  ===============
    Revision  Corner  Mean   All registers    Spread  APB bridge
    ========  ======  =====  ===============  ======  ===============
-   Base      SS      186.3  185.2 to 187.4   2.2     185.2 to 187.4
-   Base      FF      104.6  102.9 to 109.1   6.1     102.9 to 109.1
+   Base      SS      185.7  184.9 to 186.5   1.7     184.9 to 186.5
+   Base      FF      104.1  102.7 to 109.0   6.3     102.7 to 109.0
    Final     SS      185.9  184.8 to 187.1   2.3     184.8 to 187.0
    Final     FF      104.2  102.8 to 109.3   6.5     102.8 to 109.2
    ========  ======  =====  ===============  ======  ===============
@@ -252,7 +250,7 @@ The spread of ``clk`` misses the design plan's aim of about 50 ps. The tree
 was balanced on placement estimates, and the routed clock wires moved the
 groups apart. The sign-off's ``clocks`` check measures the skew of the port
 registers alone, with its own extracted parasitics, against a limit of 5% of
-the period, and passed on both recorded layouts (30.0 ps on the final
+the period, and passed on both recorded layouts (34.0 ps on the final
 revision's ``clk`` port registers).
 
 5. Resets
@@ -512,8 +510,8 @@ supply pins, which is 21 mV at the typical corner (0.7 V) where the drop is
 analysed, with each SRAM taken at 3 mW. The chip's drop above those pins adds
 to the block's, so the chip's own budget must leave room for these 3%. The
 measured figures are given in the following table. They come from ``signoff
-run --record`` on the recorded layouts (runs vt-base-bb26bac and
-route-2bc17f7, record "Closure", sections 10 and 11).
+run --record`` on the recorded layouts (runs vt-base-54125c9 and
+vt-final-54125c9, record "Closure", sections 12 and 13).
 
 .. table:: Static drop and power
 
@@ -522,8 +520,8 @@ route-2bc17f7, record "Closure", sections 10 and 11).
    ========================================  =====================  =====================
    Limit per rail                            3% (21 mV)             3% (21 mV)
    VDD drop, measured at sign-off            1.22% (8.56 mV)        0.97% (6.80 mV)
-   VSS drop, measured at sign-off            0.92% (6.46 mV)        0.90% (6.28 mV)
-   Power, bench workload at TT               111.1 mW               111.4 mW
+   VSS drop, measured at sign-off            0.92% (6.47 mV)        0.90% (6.28 mV)
+   Power, bench workload at TT               111.1 mW               111.5 mW
    Of which SRAMs                            82.3 mW                82.3 mW
    ========================================  =====================  =====================
 
@@ -549,7 +547,8 @@ from the routed databases, into ``build/views/pau`` and
    LEF       ``pau.lef``                             Abstract with the signal and supply pins, every
                                                      layer obstructed
    DEF       ``pau.def``                             Placed and routed layout
-   Liberty   ``pau_slow.lib``, ``pau_fast.lib``      Timing model at the SS and FF corners
+   Liberty   ``pau_slow.lib``, ``pau_typ.lib``,      Timing model at the SS, TT and FF corners, one
+             ``pau_fast.lib``                        session a corner
    Netlist   ``pau.v``                               Netlist with scan, SRAMs as instances
    SPEF      ``pau.spef``                            Extracted parasitics, one corner
    SDC       ``pau_func.sdc``, ``pau_shift.sdc``     Constraints of the two modes
@@ -561,7 +560,7 @@ port driver and no output load. The top therefore applies its own OCV to the
 model instance, at least the block's 5% on cells and nets, and drives and loads
 the pins with its own cells and wires.
 
-``make check-views REV=base`` (or ``final``) reads the views back in six
+``make check-views REV=base`` (or ``final``) reads the views back in eight
 sessions: the LEF against the DEF, the shift SDC on the netlist, and for each
 corner the netlist with the SPEF and the functional SDC, then that corner's
 Liberty model as one instance in a small top. Its Liberty check compares each
@@ -577,17 +576,19 @@ outline pass:
   behind the block's outputs should be checked with the netlist and SPEF.
 - The model has no wire between an output's last cell and its pin. Where that
   wire is long, the arc misses the wire's share of the load, and
-  ``out_valid[0]`` is 5.5 ps (base) and 5.2 ps (final) early at the fast
+  ``out_valid[0]`` is 5.6 ps (base) and 5.2 ps (final) early at the fast
   corner with 4 fF on the recorded layouts, against the check's 5 ps. The
   flow does not yet move such output buffers to their pins before routing.
 - The model counts the clock insertion delay into the setup arcs of ``rst_n``
   and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
   asynchronous and must be timed at the top by their route to the pins only.
 
-``make views-write`` was run on both recorded layouts, and ``make
-check-views`` passed every step on them except the fast Liberty check, which
-failed on the ``out_valid[0]`` arc above. The final revision's views are of
-its signed-off layout; the base revision's are of a layout that is not signed
+``make views-write`` was run on both recorded layouts (runs
+vt-base-54125c9 and vt-final-54125c9), and ``make check-views`` passed 7 of
+its 8 steps on each: every step but the fast Liberty check, which failed on
+the ``out_valid[0]`` arc above. The typical corner's view and its two
+checks were added at commit e20cfee. The final revision's views are of its
+signed-off layout; the base revision's are of a layout that is not signed
 off.
 
 13. Estimates

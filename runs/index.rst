@@ -70,6 +70,9 @@ without the 16 SRAMs (11,235.8 um2).
    vt-base-bb26bac       base      sign-off     +0.5    0        -3.8       .         0       10,239      closure.rst
    route-2bc17f7         final     sign-off     +2.8    0        +4.0       .         0       10,775      closure.rst
    vt-final-54125c9      final     sign-off     +5.9    0        +6.4       .         0       10,775      closure.rst
+   route-2bc17f7         base      det. route   .       .        .          .         0       .           closure.rst
+   vt-base-54125c9       base      sign-off     +6.5    0        +3.4       .         0       10,295      closure.rst
+   slew-base-changed     base      ECO route    .       .        .          .         6,414   .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -134,6 +137,12 @@ in a folder of its own; ``route-2bc17f7`` is the final revision routed from
 it and finished with the threshold-voltage ECO of commit bb26bac.
 ``vt-final-54125c9`` is the same route finished again with the ECO of commit
 54125c9, whose targets are passed in ps, and ``signoff run --record``.
+The base revision's ``route-2bc17f7`` row is its route from the same global
+route stage, and ``vt-base-54125c9`` that route finished with the ECO of
+commit 54125c9 and ``signoff run --record`` (SIGNOFF OPEN on slew alone).
+``slew-base-changed`` is the slew ECO (``flow/eco_slew.tcl``) on that route
+with the other wires kept, stopped after its router had stopped twice on
+DRT-1231; its DRC figure is the router's count after its last full pass.
 
 The records are listed below.
 
@@ -162,4 +171,5 @@ The placed layouts of the first outline are ``pau_base_placed.png`` and
 ``pau_final_routed.png``. The routed base and final revisions of the
 frozen outline (``route-f913601``) are ``pau_base_routed_frozen.png`` and
 ``pau_final_routed_frozen.png``, and the final revision's second route
-(``route-2bc17f7``) is ``pau_final_routed_second.png``.
+(``route-2bc17f7``) is ``pau_final_routed_second.png``, and the base
+revision's second route ``pau_base_routed_second.png``.

@@ -13,49 +13,53 @@ block is built flat in ASAP7 for 900 MHz at the slow corner, in two revisions
 that share one outline and one pin list: `base`, and `final`, which adds an
 atomic-min mode by the patch `eco/pau_final.patch`.
 
-![Routed base revision](runs/pau_base_routed_frozen.png)
+![Routed base revision](runs/pau_base_routed_second.png)
 
 The base revision routed in the frozen outline (cells and macros, run
-route-f913601): the macros in two rows of mirrored pairs, the logic in the
+route-2bc17f7): the macros in two rows of mirrored pairs, the logic in the
 band between them, ingress on the west edge, egress on the east edge.
 
 ![Final revision, second route](runs/pau_final_routed_second.png)
 
 The final revision routed a second time (cells and macros, run
-route-2bc17f7), the layout that is signed off.
+route-2bc17f7), the layout that is signed off (run vt-final-54125c9).
 
 ## Status
 
-The final revision is **signed off**; the base revision is not. The first pass
-routed both revisions to GDS in a first outline and ran `signoff run` on them
+The final revision is **signed off**; the base revision is not, with 33 pins
+over the slew limit at the slow corner left. The first pass routed both
+revisions to GDS in a first outline and ran `signoff run` on them
 (runs/route.rst). Its misses and the missing clock gating outside the banks led
 to netlist changes: clock gating throughout, register copies in the crossbar,
 the reset synchronizers kept whole, buffered scan ports, a balanced clock tree
 and chains ordered by clock branch. The outline was then derived again from the
 gated netlist and frozen (runs/clock_gating.rst).
 
-In the frozen outline both revisions are routed to no router violation, with
-the same pins and outline (`make check-pins` and sign-off's frozen check
-pass). The finish stage ends with a threshold-voltage ECO (`PAU_ECO=vt`,
-flow/eco_vt.tcl): on the extracted wires it gives cells their LVT, SLVT or
-RVT twin, which share one abstract in the kit, so no cell moves and no wire
-is drawn again (runs/closure.rst, section 10).
+In the frozen outline both revisions are routed from a global route stage
+that repairs with a 30 % slew margin, gives the flip-flops far from their
+clock driver a buffer of their own, times the ports from sign-off's
+reference register and weighs resistance when it assigns layers (run
+route-2bc17f7, runs/closure.rst sections 11 and 13), to no router violation,
+with the same pins and outline (`make check-pins` and sign-off's frozen
+check pass). The finish stage ends with a threshold-voltage ECO
+(`PAU_ECO=vt`, flow/eco_vt.tcl): on the extracted wires it gives cells their
+LVT, SLVT or RVT twin, which share one abstract in the kit, so no cell moves
+and no wire is drawn again (runs/closure.rst, sections 10 and 12).
 
 - **Final revision: SIGNOFF PASS** (`signoff run signoff/pau_final.toml`,
-  29 checks passed). It was routed a second time
-  from a global route stage that repairs with a 30 % slew margin, gives the
-  flip-flops far from their clock driver a buffer of their own, times the
-  ports from sign-off's reference register and weighs resistance when it
-  assigns layers (run route-2bc17f7, runs/closure.rst section 11). With the
-  ECO, sign-off reads setup +2.8 ps and hold +4.0 ps, no slew pin and no
-  clock pin over its limit.
-- **Base revision: not signed off** (SIGNOFF OPEN, every miss on the
-  pending list). It keeps its first route (run route-f913601), finished with
-  the ECO (run vt-base-bb26bac): setup +0.5 ps, hold -3.8 ps on two scan-in
-  endpoints, 254 slew pins at SS and the reset synchronizer's clock pin at
-  75.7 ps at TT. The global route stage that cleared these on the final
-  revision has been run on the base (run grt-2bc17f7), but the base has not
-  been routed from it.
+  29 checks passed, run vt-final-54125c9): setup +5.9 ps, hold +6.4 ps, no
+  slew pin and no clock pin over its limit.
+- **Base revision: not signed off** (run vt-base-54125c9, SIGNOFF OPEN: 27
+  checks pass, electrical open on the one pending row): setup +6.5 ps and
+  hold +3.4 ps pass, and so do the clocks, routing, DRC and LVS; 33 pins at
+  SS (23 at TT, 36 at FF, worst 348 ps) are over the 320 ps slew limit, the
+  far loads of four long nets whose drivers are already the fast twin. A slew ECO for them (flow/eco_slew.tcl, a buffer
+  near each group of far loads, then routing) was tried with the other wires
+  kept: the router passed over the whole design and stopped twice on pins of
+  untouched nets without an access point (DRT-1231), and the run was
+  stopped. The step is off by default (`PAU_ECO_SLEW=0`); a run that routes
+  the whole design again after the buffers (`PAU_SLEW_ROUTE=all`) had not
+  ended when this was written.
 
 The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
 then routes the whole design again, did not converge: its new route was not
@@ -72,75 +76,77 @@ the outline and pins never change.
 ## Targets and results
 
 Each figure names the run that made it. "Base" is the layout of run
-vt-base-bb26bac: the route of run route-f913601 (flow of commit f913601),
-finished with the threshold-voltage ECO of commit bb26bac. "Final" is the
-layout of run route-2bc17f7: the final revision routed a second time from the
-global route stage of commit 2bc17f7 and finished with the same ECO.
-Sign-off figures are from `signoff run --record` on them (runs/signoff.csv,
-runs/closure.rst sections 10 and 11).
+vt-base-54125c9 and "Final" that of run vt-final-54125c9: each revision's
+second route (run route-2bc17f7, from the global route stage of commit
+2bc17f7, routed on 14 threads), finished with the threshold-voltage ECO of
+commit 54125c9. Sign-off figures are from `signoff run --record` on them
+(runs/signoff.csv, runs/closure.rst sections 12 and 13).
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +0.5 ps | +2.8 ps | signoff run |
-| Hold slack, fast corner | >= 0 | -3.8 ps (2 endpoints, scan-in) | +4.0 ps | signoff run |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +6.5 ps | +5.9 ps | signoff run |
+| Hold slack, fast corner | >= 0 | +3.4 ps | +6.4 ps | signoff run |
 | Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks |
-| Slew, capacitance, fanout, both modes | no pin over | 254 pins over slew at SS (worst 507 ps) | none | signoff run, electrical check |
-| Clock slew, typical corner | <= 60 ps | 75.7 ps, one pin | pass | signoff run, clocks check |
+| Slew, capacitance, fanout, both modes | no pin over | 33 pins over slew at SS (23 TT, 36 FF, worst 348 ps) | none | signoff run, electrical check |
+| Clock slew, typical corner | <= 60 ps | 28.5 ps | 26.1 ps | signoff run, clocks check |
 | Parasitics of every net | all | all | all | signoff run, parasitics check |
 | Static IR drop per rail | <= 3 % | VDD 1.22 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
-| Power on the bench workload | reported | 111.1 mW | 111.4 mW | signoff run, power check, TT (estimate, as above) |
+| Power on the bench workload | reported | 111.1 mW | 111.5 mW | signoff run, power check, TT (estimate, as above) |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 9.7 % | 10.3 % | make check-slvt |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 74.3 ps | 78.7 ps | make check-skew, with the layout's SPEF |
+| SLVT share of cells | <= 25 % | 9.9 % | 10.6 % | make check-slvt |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 66.3 ps | 70.3 ps | make check-skew, with the layout's SPEF |
 | Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating |
-| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,605 (57) | 7,400 (43) | make count-hold |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,207 (57) | 7,400 (43) | make count-hold |
 | Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Hand-off views read back | every step passes | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.5 ps early | 5 of 6 steps pass; fast Liberty: `out_valid[0]` 5.2 ps early | make views-write and make check-views |
+| Hand-off views read back | every step passes | 7 of 8 steps pass; fast Liberty: `out_valid[0]` 5.6 ps early | 7 of 8 steps pass; fast Liberty: `out_valid[0]` 5.2 ps early | make views-write and make check-views |
 | Pin positions, base against final | identical | 914 entries identical | | make check-pins |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
-| SIGNOFF PASS | required | no: open slack, clocks, electrical | yes: SIGNOFF PASS | signoff run signoff/pau.toml and signoff/pau_final.toml |
+| SIGNOFF PASS | required | no: open electrical (slew) | yes: SIGNOFF PASS | signoff run signoff/pau.toml and signoff/pau_final.toml |
 
 ## What is open
 
-- **Base sign-off.** Hold -3.8 ps at FF on two scan-in endpoints, 254 slew
-  pins at SS and one clock pin at 75.7 ps at TT, each listed in
-  `signoff/pending` with its cause. The threshold-voltage ECO cannot mend
-  them: the hold path's cells are all RVT already, and the slew and the clock
-  pin come from long wires on the resistive lower layers. The global route
-  stage that cleared both on the final revision has been run on the base
-  (run grt-2bc17f7, runs/closure.rst section 11); the base's detailed route
-  from it (about 2 h on 14 threads, 34 GB) has not been run.
-- **ECO targets.** The threshold-voltage ECO passes its +5 ps setup and
-  +3 ps hold targets in seconds where the tools take ps, so it works to 0 ps
-  (runs/closure.rst, section 12). It stays so in this commit because it made
-  the signed-off final layout; the fix goes in with the base's next route.
-- **Clock skew.** 74.3 ps (base) and 78.7 ps (final) among the registers of
+- **Base sign-off.** 33 pins at SS (23 at TT, 36 at FF) over the 320 ps
+  slew limit, listed in `signoff/pending` with their cause: the far loads of
+  four nets (54 to 59 loads, or 134 um) that a BUFx10 or BUFx5 of
+  placement's repair drives. The drivers are within the limit and already
+  SLVT, so only a buffer near the loads mends them. The slew ECO
+  (flow/eco_slew.tcl, `PAU_ECO_SLEW=1`) adds one to each group of at most
+  12 far loads. Routing only the changed nets did not work: the router in
+  this OpenROAD build passed over the whole design (about an hour on 14
+  threads), and a pin of an untouched net that lost its access point
+  (DRT-1231, a scan-enable pin, then a scan-in pin) sent it back to its
+  first pass twice, so that run was stopped (runs/closure.rst, section 13).
+  Routing the whole design again after the buffers (`PAU_SLEW_ROUTE=all`),
+  about 2 h 30 min with the ECOs, had not ended when this was written. Slew
+  on the base has now missed three attempts: the routing ECO (section 9),
+  the global route stage's margin on the second route, and the slew ECO
+  with the wires kept.
+- **Clock skew.** 66.3 ps (base) and 70.3 ps (final) among the registers of
   `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
   is balanced with placement estimates, and the routed clock wires move the
   groups apart.
-- **Hold buffers.** 8,605 (base) and 7,400 (final) against the aim of 2,500.
+- **Hold buffers.** 8,207 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views.** The views of both layouts read back in 5 of 6 steps.
-  The fast Liberty views fail on one arc, `out_valid[0]`, 5.5 ps (base) and
+- **Hand-off views.** The views of both layouts read back in 7 of 8 steps.
+  The fast Liberty views fail on one arc, `out_valid[0]`, 5.6 ps (base) and
   5.2 ps (final) early against the check's 5 ps tolerance, because its output
   buffer stands about 84 um from its pin and the Liberty view has no wire
   after the last cell. The routing ECO (`PAU_ECO=1`) moves such buffers to
-  their pins; the global route stage does not yet, so the final revision's
-  second route kept the buffer where it was (runs/own_checks.rst, section 5).
-- **Reproduction.** The flow of the current commit routes both revisions
-  from the global route stage of commit 2bc17f7 on, so a clean `make
-  signoff` rebuilds the final revision's recorded layout, and gives the base
-  a new route that has not been seen. It routes each revision once, one
-  router at a time (about 2 h each on 14 threads), and has not been run from
-  a clean checkout.
-- **Final drop and release.** runs/final_drop.rst compares both revisions on
-  the layouts of section 8 of runs/closure.rst, finished without the ECO.
-  Release 1.0 is not made: the base revision is not signed off.
+  their pins; the global route stage does not yet (runs/own_checks.rst,
+  section 5).
+- **Reproduction and release.** `make signoff` from a clean checkout routes
+  each revision once, one router at a time (about 1 h 40 min to 2 h each on
+  14 threads), and finishes each with the ECOs (about 45 min each); with
+  synthesis, placement, the tree and global route it takes about seven
+  hours, longer than a working session here, and has not been run from a
+  clean checkout. Release 1.0 waits for it and for the base's sign-off.
+- **Final drop.** runs/final_drop.rst compares both revisions on their
+  recorded layouts.
 
 ## Verification
 
@@ -238,7 +244,7 @@ early sign-off on the placed database, and the floorplan check.
 `make signoff` builds both revisions to GDS and the hand-off views, then runs
 both sign-off configurations and every own check, and fails if any fails. It
 takes both revisions to global route side by side (global route on four
-threads), then routes them one after the other on eight threads, since a
-routing run takes about 30 GB; the base revision is finished while the final
+threads), then routes them one after the other on 14 threads, since a
+routing run takes about 33 GB; the base revision is finished while the final
 one routes.
 Other targets are listed in the Makefile's banner.
