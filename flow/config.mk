@@ -178,8 +178,9 @@ export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
 # takes in the loads just under the limit on the same wire, which the new
 # route could take over it. The group size keeps each new net short; it is a
 # choice for the four nets of the base revision's second route, not a
-# measured optimum. It is off by default: no run of it has reached the end
-# of its routing yet (runs/closure.rst, section 13), and the recorded
+# measured optimum. It is off by default: on the base revision the first
+# mode's router stopped on DRT-1231 and the second's new wires put 54 other
+# pins over the limit (runs/closure.rst, section 13), and the recorded
 # layouts were finished without it.
 export PAU_ECO_SLEW          ?= 0
 export PAU_SLEW_ROUTE        ?= all

@@ -73,6 +73,7 @@ without the 16 SRAMs (11,235.8 um2).
    route-2bc17f7         base      det. route   .       .        .          .         0       .           closure.rst
    vt-base-54125c9       base      sign-off     +6.5    0        +3.4       .         0       10,295      closure.rst
    slew-base-changed     base      ECO route    .       .        .          .         6,414   .           closure.rst
+   slew-base-all         base      ECO route    .       .        .          .         0       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -143,6 +144,8 @@ commit 54125c9 and ``signoff run --record`` (SIGNOFF OPEN on slew alone).
 ``slew-base-changed`` is the slew ECO (``flow/eco_slew.tcl``) on that route
 with the other wires kept, stopped after its router had stopped twice on
 DRT-1231; its DRC figure is the router's count after its last full pass.
+``slew-base-all`` is the same ECO routing the whole design again, stopped
+after its routing, which left 54 slew pins on the new wires.
 
 The records are listed below.
 

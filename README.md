@@ -57,9 +57,9 @@ and no wire is drawn again (runs/closure.rst, sections 10 and 12).
   near each group of far loads, then routing) was tried with the other wires
   kept: the router passed over the whole design and stopped twice on pins of
   untouched nets without an access point (DRT-1231), and the run was
-  stopped. The step is off by default (`PAU_ECO_SLEW=0`); a run that routes
-  the whole design again after the buffers (`PAU_SLEW_ROUTE=all`) had not
-  ended when this was written.
+  stopped. A run that routes the whole design again after the buffers
+  (`PAU_SLEW_ROUTE=all`) routed clean, but its new wires put 54 other pins
+  over the limit. The step is off by default (`PAU_ECO_SLEW=0`).
 
 The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
 then routes the whole design again, did not converge: its new route was not
@@ -119,11 +119,12 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   threads), and a pin of an untouched net that lost its access point
   (DRT-1231, a scan-enable pin, then a scan-in pin) sent it back to its
   first pass twice, so that run was stopped (runs/closure.rst, section 13).
-  Routing the whole design again after the buffers (`PAU_SLEW_ROUTE=all`),
-  about 2 h 30 min with the ECOs, had not ended when this was written. Slew
-  on the base has now missed three attempts: the routing ECO (section 9),
-  the global route stage's margin on the second route, and the slew ECO
-  with the wires kept.
+  Routing the whole design again after the buffers (`PAU_SLEW_ROUTE=all`)
+  routed clean in 1 h 32 min, but the new wires put 54 pins over the limit
+  (worst 392.5 ps). Slew on the base has now missed four attempts: the
+  routing ECO (section 9), the global route stage's margin on the second
+  route, and the slew ECO with the wires kept and with the whole design
+  routed again.
 - **Clock skew.** 66.3 ps (base) and 70.3 ps (final) among the registers of
   `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
   is balanced with placement estimates, and the routed clock wires move the
