@@ -172,18 +172,29 @@ export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
 # Slew buffers ahead of the threshold-voltage ECO (PAU_ECO=vt, PAU_ECO_SLEW=1,
 # flow/eco_slew.tcl): on a net with an input pin over the specification's
 # 320 ps at the slow corner, the loads over 85 % of it get a BUFx4f for each
-# group of at most 12, and the design is routed again (PAU_SLEW_ROUTE: all
-# wires, or the changed nets' only, which this OpenROAD build's router does
-# not honour). Where no pin is over the limit nothing changes. The share
-# takes in the loads just under the limit on the same wire, which the new
-# route could take over it. The group size keeps each new net short; it is a
-# choice for the four nets of the base revision's second route, not a
-# measured optimum. It is off by default: on the base revision the first
-# mode's router stopped on DRT-1231 and the second's new wires put 54 other
-# pins over the limit (runs/closure.rst, section 13), and the recorded
-# layouts were finished without it.
+# group of at most 12, and the changed nets are routed again (PAU_SLEW_ROUTE:
+# held, among the other wires held as special wiring in a scratch session,
+# flow/eco_held_route.tcl; all, the whole design; changed, which this
+# OpenROAD build's router does not honour). Where no pin is over the limit
+# nothing changes. The share takes in the loads just under the limit on the
+# same wire, which the new route could take over it. The group size keeps
+# each new net short; it is a choice for the four nets of the base revision's
+# second route, not a measured optimum. In the held mode, each scratch
+# session runs PAU_SLEW_DRT_ARGS router passes, and the held signal nets
+# that its violations touch (PAU_SLEW_RELEASE_HALO, in um round each) are
+# routed again in the next session, PAU_SLEW_ATTEMPTS sessions at most: 17
+# passes, because the router's count levelled off by the sixteenth and rose
+# at the last pass whatever their number; no halo, because releasing more
+# nets made the sessions worse. The step is off by default: on the base revision the
+# changed mode's router stopped on DRT-1231, the whole design's new wires put
+# 54 other pins over the limit, and the held mode's router did not converge
+# round the new buffers in the crossbar's band (runs/closure.rst, sections 13
+# and 14); the recorded layouts were finished without it.
 export PAU_ECO_SLEW          ?= 0
-export PAU_SLEW_ROUTE        ?= all
+export PAU_SLEW_ROUTE        ?= held
+export PAU_SLEW_DRT_ARGS     ?= -droute_end_iter 17
+export PAU_SLEW_RELEASE_HALO ?= 0
+export PAU_SLEW_ATTEMPTS     ?= 10
 export PAU_SLEW_LIMIT         = 320
 export PAU_SLEW_LOAD_SHARE    = 0.85
 export PAU_SLEW_GROUP         = 12

@@ -85,3 +85,220 @@ proc pau_eco_detailed_route {block drc_report} {
         }
     }
 }
+
+# ---------------------------------------------------------------------------
+# Routing among held wires (eco_slew.tcl, PAU_SLEW_ROUTE=held)
+# ---------------------------------------------------------------------------
+# The router of this OpenROAD build routes every regular net again, so an ECO
+# that must keep the other wires routes in a scratch session of its own
+# (eco_held_route.tcl): the held nets are made special there, with their
+# shapes as special wires, so that the router sees them as fixed; the
+# changed nets are routed, and their wires are written out as text and
+# replayed here onto the same nets.
+
+# The RECT steps' offsets of a wire, in order. The wire decoder gives Tcl no
+# RECT offsets (getRect takes references), so they are read from the wire's
+# raw data: a RECT entry (opcode 14) is followed by three operands (11).
+proc pau_eco_wire_rects {wire} {
+    set rects {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        set rect [list [$wire getData $i]]
+        for {set j 1} {$j <= 3} {incr j} {
+            if {$i + $j >= $count || ([$wire getOpcode [expr {$i + $j}]] & 0x1f) != 11} {
+                error "eco: RECT at entry $i of [[$wire getNet] getName] without its three operands"
+            }
+            lappend rect [$wire getData [expr {$i + $j}]]
+        }
+        lappend rects $rect
+        incr i 3
+    }
+    return $rects
+}
+
+# The wire of a net as text, a line per decoder step. A step that the replay
+# cannot write again (junction, short, virtual wire, rule) stops it.
+proc pau_eco_wire_text {wire} {
+    set rects [pau_eco_wire_rects $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set lines {}
+    set rect_index 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        switch -- $op \
+            $::odb::dbWireDecoder_PATH {
+                lappend lines "PATH [[$decoder getLayer] getName] [$decoder getWireType]"
+            } $::odb::dbWireDecoder_POINT {
+                lappend lines "POINT [$decoder getPoint]"
+            } $::odb::dbWireDecoder_POINT_EXT {
+                lappend lines "POINT_EXT [$decoder getPoint_ext]"
+            } $::odb::dbWireDecoder_VIA {
+                lappend lines "VIA [[$decoder getVia] getName]"
+            } $::odb::dbWireDecoder_TECH_VIA {
+                lappend lines "TECH_VIA [[$decoder getTechVia] getName]"
+            } $::odb::dbWireDecoder_RECT {
+                if {$rect_index >= [llength $rects]} {
+                    error "eco: more RECT steps than raw RECT entries in [[$wire getNet] getName]"
+                }
+                lappend lines "RECT [lindex $rects $rect_index]"
+                incr rect_index
+            } $::odb::dbWireDecoder_ITERM {
+                set iterm [$decoder getITerm]
+                lappend lines [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            } $::odb::dbWireDecoder_BTERM {
+                lappend lines [list BTERM [[$decoder getBTerm] getName]]
+            } default {
+                error "eco: wire step $op of [[$wire getNet] getName] is not written as text"
+            }
+    }
+    rename $decoder ""
+    if {$rect_index != [llength $rects]} {
+        error "eco: [llength $rects] raw RECT entries, $rect_index RECT steps in [[$wire getNet] getName]"
+    }
+    return $lines
+}
+
+# A block via as text: its name and each box's layer and corners.
+proc pau_eco_via_text {via} {
+    set line [list VIADEF [$via getName]]
+    foreach box [$via getBoxes] {
+        lappend line [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $line
+}
+
+# Makes a block via from its text, or checks that the one of that name is
+# the same.
+proc pau_eco_via_define {block line} {
+    set tech [[$block getDb] getTech]
+    set name [lindex $line 1]
+    set via [$block findVia $name]
+    if {$via ne "NULL"} {
+        if {[pau_eco_via_text $via] ne $line} {
+            error "eco: block via $name differs from the routed one"
+        }
+        return
+    }
+    set via [odb::dbVia_create $block $name]
+    foreach box [lrange $line 2 end] {
+        lassign $box layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco: block via $name on unknown layer $layer_name"
+        }
+        odb::dbBox_create $via $layer $x1 $y1 $x2 $y2
+    }
+}
+
+# Writes a net's wire again from its text, and checks that it reads back as
+# the same text.
+proc pau_eco_wire_replay {block net lines} {
+    set tech [[$block getDb] getTech]
+    if {[$net getWire] ne "NULL"} {
+        error "eco: [$net getName] has a wire already"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach line $lines {
+        set args [lrange $line 1 end]
+        switch -- [lindex $line 0] {
+            PATH {
+                set layer [$tech findLayer [lindex $args 0]]
+                if {$layer eq "NULL"} { error "eco: unknown layer in $line" }
+                $encoder newPath $layer [lindex $args 1]
+            }
+            POINT     { $encoder addPoint {*}$args }
+            POINT_EXT { $encoder addPoint {*}$args }
+            VIA {
+                set via [$block findVia [lindex $args 0]]
+                if {$via eq "NULL"} { error "eco: unknown block via in $line" }
+                $encoder addVia $via
+            }
+            TECH_VIA {
+                set via [$tech findVia [lindex $args 0]]
+                if {$via eq "NULL"} { error "eco: unknown via in $line" }
+                $encoder addTechVia $via
+            }
+            RECT { $encoder addRect {*}$args }
+            ITERM {
+                set inst [$block findInst [lindex $args 0]]
+                if {$inst eq "NULL"} { error "eco: unknown instance in $line" }
+                $encoder addITerm [$inst findITerm [lindex $args 1]]
+            }
+            BTERM {
+                set bterm [$block findBTerm [lindex $args 0]]
+                if {$bterm eq "NULL"} { error "eco: unknown port in $line" }
+                $encoder addBTerm $bterm
+            }
+            default { error "eco: unknown wire step: $line" }
+        }
+    }
+    $encoder end
+    rename $encoder ""
+    if {[pau_eco_wire_text $wire] ne $lines} {
+        error "eco: the wire of [$net getName] does not read back as written"
+    }
+}
+
+# Every shape of a net's wire, as {segment layer x1 y1 x2 y2} or
+# {techvia|via via x y {x1 y1 x2 y2}} (origin and box): segments
+# and vias from the path iterator, and the RECT patches, which it leaves
+# out, at the decoder's point and layer.
+proc pau_eco_wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set kind techvia
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                    set kind via
+                }
+                lappend shapes [list $kind $via {*}[$shape getViaXY] $box]
+            } else {
+                lappend shapes [list segment [$shape getTechLayer] {*}$box]
+            }
+        }
+    }
+    set rects [pau_eco_wire_rects $wire]
+    if {[llength $rects] > 0} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set index 0
+        set point {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} break
+            if {$op == $::odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            } elseif {$op == $::odb::dbWireDecoder_RECT} {
+                if {$point eq ""} {
+                    error "eco: RECT before any point in [[$wire getNet] getName]"
+                }
+                lassign $point x y
+                lassign [lindex $rects $index] dx1 dy1 dx2 dy2
+                incr index
+                lappend shapes [list segment [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                    [expr {$x + $dx2}] [expr {$y + $dy2}]]
+            }
+        }
+        rename $decoder ""
+        if {$index != [llength $rects]} {
+            error "eco: [llength $rects] raw RECT entries, $index RECT steps in [[$wire getNet] getName]"
+        }
+    }
+    return $shapes
+}

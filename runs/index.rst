@@ -74,6 +74,10 @@ without the 16 SRAMs (11,235.8 um2).
    vt-base-54125c9       base      sign-off     +6.5    0        +3.4       .         0       10,295      closure.rst
    slew-base-changed     base      ECO route    .       .        .          .         6,414   .           closure.rst
    slew-base-all         base      ECO route    .       .        .          .         0       .           closure.rst
+   held-base-m2          base      ECO route    .       .        .          .         92      .           closure.rst
+   held-base-named25     base      ECO route    .       .        .          .         5       .           closure.rst
+   held-base-halo        base      ECO route    .       .        .          .         125     .           closure.rst
+   held-base-named17     base      ECO route    .       .        .          .         44      .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -145,7 +149,12 @@ commit 54125c9 and ``signoff run --record`` (SIGNOFF OPEN on slew alone).
 with the other wires kept, stopped after its router had stopped twice on
 DRT-1231; its DRC figure is the router's count after its last full pass.
 ``slew-base-all`` is the same ECO routing the whole design again, stopped
-after its routing, which left 54 slew pins on the new wires.
+after its routing, which left 54 slew pins on the new wires. The
+``held-base`` rows are the slew ECO routing among the other wires held as
+special wiring (``PAU_SLEW_ROUTE=held``), with the settings of their row of
+``closure.rst``, section 14; none reached a routed database, and each DRC
+figure is the router's count at the end of its last session (named25 failed
+in its fifth and last session; the others were stopped).
 
 The records are listed below.
 

@@ -59,6 +59,26 @@ The runs are listed in the following table.
                            the same file twice
    ======================  ===============================================  ==========================================
 
+The slew ECO's routing among held wires (``flow/eco_slew.tcl``,
+``PAU_SLEW_ROUTE=held``) has two checks of its own. Each wire that the
+scratch session routes is written as text and replayed onto the ECO's
+database, and the replayed wire must read back as the same text;
+``tests/own_checks/wire_replay_bad.tcl`` replays a routed net's own text and
+then four texts with one fault each, on the base layout of run
+``vt-base-54125c9`` (net ``net6457``, 1,137 wire steps):
+
+.. code-block:: text
+
+   wire_replay_bad: own text replayed, 1137 steps
+   wire_replay_bad: point with an extension: fails: eco: the wire of net6457 does not read back as written
+   wire_replay_bad: unknown layer: fails: eco: unknown layer in PATH M12 ROUTED
+   wire_replay_bad: RECT with three offsets: fails: Wrong number of arguments :odb::dbWireEncoder_addRect self deltaX1 deltaY1 deltaX2 deltaY2  argument 5
+   wire_replay_bad: unknown via: fails: eco: unknown via in TECH_VIA VIA99
+
+The scratch session stops when the router leaves any violation; it was seen
+to stop so in the development runs of ``closure.rst``, section 14 (87 and 25
+violations), and the finish stage then stops after its last session.
+
 Two faults were not caught. An RTL copy without the reset of the
 ``req_ready`` flip-flops, and one without the reset of the ``pready``
 flip-flop, both pass ``check-reset``, because other reset logic drives their

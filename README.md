@@ -55,11 +55,15 @@ and no wire is drawn again (runs/closure.rst, sections 10 and 12).
   SS (23 at TT, 36 at FF, worst 348 ps) are over the 320 ps slew limit, the
   far loads of four long nets whose drivers are already the fast twin. A slew ECO for them (flow/eco_slew.tcl, a buffer
   near each group of far loads, then routing) was tried with the other wires
-  kept: the router passed over the whole design and stopped twice on pins of
-  untouched nets without an access point (DRT-1231), and the run was
+  kept by the router: it passed over the whole design and stopped twice on
+  pins of untouched nets without an access point (DRT-1231), and the run was
   stopped. A run that routes the whole design again after the buffers
   (`PAU_SLEW_ROUTE=all`) routed clean, but its new wires put 54 other pins
-  over the limit. The step is off by default (`PAU_ECO_SLEW=0`).
+  over the limit. A run that routes the changed nets in a scratch session
+  with every other wire held as special wiring (`PAU_SLEW_ROUTE=held`) kept
+  the other wires, but its router did not converge round the new buffer in
+  the crossbar's band (15 to 44 violations a session). The step is off by
+  default (`PAU_ECO_SLEW=0`).
 
 The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
 then routes the whole design again, did not converge: its new route was not
@@ -121,10 +125,16 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   first pass twice, so that run was stopped (runs/closure.rst, section 13).
   Routing the whole design again after the buffers (`PAU_SLEW_ROUTE=all`)
   routed clean in 1 h 32 min, but the new wires put 54 pins over the limit
-  (worst 392.5 ps). Slew on the base has now missed four attempts: the
-  routing ECO (section 9), the global route stage's margin on the second
-  route, and the slew ECO with the wires kept and with the whole design
-  routed again.
+  (worst 392.5 ps). Holding every other wire as special wiring in a scratch
+  session, so that the router draws only the changed nets
+  (`PAU_SLEW_ROUTE=held`, flow/eco_held_route.tcl), kept the other wires,
+  but the router did not converge: 15, 12, 7 and 44 violations in four
+  sessions, 41 of the last within 3 um of the new buffer in the crossbar's
+  band, where the held wires fill the tracks (section 14). Slew on the base
+  has now missed five attempts: the routing ECO (section 9), the global
+  route stage's margin on the second route, and the slew ECO with the wires
+  kept by the router, with the whole design routed again and with the other
+  wires held.
 - **Clock skew.** 66.3 ps (base) and 70.3 ps (final) among the registers of
   `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
   is balanced with placement estimates, and the routed clock wires move the
@@ -145,7 +155,10 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   14 threads), and finishes each with the ECOs (about 45 min each); with
   synthesis, placement, the tree and global route it takes about seven
   hours, longer than a working session here, and has not been run from a
-  clean checkout. Release 1.0 waits for it and for the base's sign-off.
+  clean checkout. A run that is stopped goes on from the last stage that it
+  completed, so the release run is to be made in two parts. Release 1.0
+  waits for it; the base's slew miss goes out with it, listed, if it is
+  still open then.
 - **Final drop.** runs/final_drop.rst compares both revisions on their
   recorded layouts.
 
