@@ -169,6 +169,17 @@ export PAU_VT_SETUP_TARGET   ?= 5
 export PAU_VT_HOLD_TARGET    ?= 3
 export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
 
+# Register spread of clk in the threshold-voltage ECO (PAU_VT_SKEW=1,
+# flow/eco_skew.tcl): clock cells of the latest and the earliest flip-flops
+# take another twin while the spread at the slow corner is above the target,
+# in ps. The design plan aims at about 50 ps and make check-skew fails over
+# 50. The hold step after it may make a capture register's clock cells
+# faster, which it keeps only while the spread stays within the limit; the
+# target leaves that step room.
+export PAU_VT_SKEW           ?= 0
+export PAU_VT_SKEW_TARGET    ?= 45
+export PAU_VT_SKEW_LIMIT     ?= 48
+
 # Slew buffers ahead of the threshold-voltage ECO (PAU_ECO=vt, PAU_ECO_SLEW=1,
 # flow/eco_slew.tcl): on a net with an input pin over the specification's
 # 320 ps at the slow corner, the loads over 85 % of it get a BUFx4f for each

@@ -22,6 +22,9 @@
 #   2. slew: the driver of every pin over the slew limit takes its SLVT twin;
 #   3. clock slew: the driver of a clock pin over the clock slew limit at the
 #      slow corner takes its SLVT twin;
+#   3b. register spread of clk: clock cells of the latest and the earliest
+#      flip-flops take a faster or a slower twin while the spread is above
+#      its target (eco_skew.tcl, only where PAU_VT_SKEW is 1);
 #   4. hold, in the functional and then the shift constants: on each path
 #      under the hold target, cells take a slower twin one step at a time
 #      (SLVT to LVT to RVT), and then, in the functional constants only, the
@@ -345,6 +348,16 @@ puts "eco_vt: $changed clock drivers to SLVT"
 pau_vt_report "after clock slew"
 
 # ---------------------------------------------------------------------------
+# 3b. Register spread of clk (eco_skew.tcl), where PAU_VT_SKEW is 1
+# ---------------------------------------------------------------------------
+
+if {[env_var_equals PAU_VT_SKEW 1]} {
+    source $::env(PAU_FLOW)/eco_skew.tcl
+} else {
+    puts "eco_vt: register spread step skipped, PAU_VT_SKEW is not 1"
+}
+
+# ---------------------------------------------------------------------------
 # 4. Hold, in both modes' constants
 # ---------------------------------------------------------------------------
 
@@ -387,6 +400,16 @@ for {set round 1} {$round <= 2} {incr round} {
                     foreach name [lrange [pau_vt_clock_cells $capture] 0 5] {
                         if {[get_property $endpoint slack_min] >= $vt_hold_target} break
                         if {[pau_vt_try_hold $name faster $endpoint $setup_floor $vt_hold_target]} {
+                            # With the register spread step on, a faster
+                            # clock cell must also keep the spread within
+                            # its limit (eco_skew.tcl).
+                            if {[env_var_equals PAU_VT_SKEW 1] && ![pau_skew_within_limit]} {
+                                lassign [lindex $::pau_vt_hold_changes end] undo_name undo_master
+                                replace_cell [get_cells $undo_name] [lindex [get_lib_cells */$undo_master] 0]
+                                set ::pau_vt_hold_changes [lrange $::pau_vt_hold_changes 0 end-1]
+                                puts "eco_vt: clock cell $name faster for the hold of $endpoint_name undone, register spread over its limit"
+                                continue
+                            }
                             puts "eco_vt: clock cell $name faster for the hold of $endpoint_name"
                             incr ::pau_vt_hold_clock_cells
                             incr changed

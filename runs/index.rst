@@ -78,6 +78,8 @@ without the 16 SRAMs (11,235.8 um2).
    held-base-named25     base      ECO route    .       .        .          .         5       .           closure.rst
    held-base-halo        base      ECO route    .       .        .          .         125     .           closure.rst
    held-base-named17     base      ECO route    .       .        .          .         44      .           closure.rst
+   release-9beaac0       base      sign-off     +6.5    0        +3.4       .         0       10,295      release.rst
+   release-9beaac0       final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -155,6 +157,8 @@ special wiring (``PAU_SLEW_ROUTE=held``), with the settings of their row of
 ``closure.rst``, section 14; none reached a routed database, and each DRC
 figure is the router's count at the end of its last session (named25 failed
 in its fifth and last session; the others were stopped).
+The ``release-9beaac0`` rows are release 1.0: ``make signoff`` from a clean
+clone of commit 9beaac0, with the sign-off runs in it (``release.rst``).
 
 The records are listed below.
 
@@ -172,9 +176,10 @@ The records are listed below.
   revisions in it.
 - ``closure.rst``: placement at 0.55, the layer capacities of global route,
   detailed routing and sign-off in the frozen outline, the routing ECO, the
-  threshold-voltage ECO and the final revision's second route.
+  threshold-voltage ECO, both revisions' second routes and the slew ECOs.
 - ``final_drop.rst``: base against final on the routed layouts of the frozen
   outline.
+- ``release.rst``: release 1.0, ``make signoff`` from a clean checkout.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 

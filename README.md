@@ -26,6 +26,15 @@ route-2bc17f7), the layout that is signed off (run vt-final-54125c9).
 
 ## Status
 
+**Release 1.0 is commit 9beaac0.** `make signoff` rebuilt both revisions from
+a clean clone of it, with an empty build folder, to the same layouts and
+sign-off figures as the recorded runs below (runs/release.rst). In it the
+final revision is **signed off** (SIGNOFF PASS, and the release bars of
+`signoff run --release` pass); the base revision is not (SIGNOFF OPEN), with
+33 pins over the slew limit at the slow corner left, listed in
+`signoff/pending` with their cause and best figure, so its `signoff run
+--release` fails on that item alone. Release 1.0 goes out with that miss.
+
 The final revision is **signed off**; the base revision is not, with 33 pins
 over the slew limit at the slow corner left. The first pass routed both
 revisions to GDS in a first outline and ran `signoff run` on them
@@ -138,7 +147,9 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
 - **Clock skew.** 66.3 ps (base) and 70.3 ps (final) among the registers of
   `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
   is balanced with placement estimates, and the routed clock wires move the
-  groups apart.
+  groups apart. A step of the threshold-voltage ECO that gives the clock
+  cells of the latest and earliest registers a faster or slower twin
+  (`PAU_VT_SKEW=1`, flow/eco_skew.tcl) is on trial, off by default.
 - **Hold buffers.** 8,207 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
@@ -150,15 +161,18 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   after the last cell. The routing ECO (`PAU_ECO=1`) moves such buffers to
   their pins; the global route stage does not yet (runs/own_checks.rst,
   section 5).
-- **Reproduction and release.** `make signoff` from a clean checkout routes
-  each revision once, one router at a time (about 1 h 40 min to 2 h each on
-  14 threads), and finishes each with the ECOs (about 45 min each); with
-  synthesis, placement, the tree and global route it takes about seven
-  hours, longer than a working session here, and has not been run from a
-  clean checkout. A run that is stopped goes on from the last stage that it
-  completed, so the release run is to be made in two parts. Release 1.0
-  waits for it; the base's slew miss goes out with it, listed, if it is
-  still open then.
+- **Reproduction and release.** `make signoff` from a clean clone of commit
+  9beaac0 rebuilt both revisions in two parts, since it takes longer than the
+  part of a working session that is left for it (runs/release.rst): the
+  build took 4 h 47 min of wall time and the sign-off steps 47 min, each
+  detailed route ran alone (1 h 45 min and 1 h 30 min on 14 threads, up to
+  33.6 GB), and every sign-off figure equals the recorded runs'. Its
+  `make signoff` failed on the open items above (check-skew and
+  check-views on both revisions) and on the base revision's sign-off step,
+  which the out-of-memory killer ended while other runs started by hand
+  shared the machine; that step was run again by hand and read SIGNOFF
+  OPEN, as recorded. `signoff run --release` passes on the final revision
+  and fails on the base revision's slew row alone.
 - **Final drop.** runs/final_drop.rst compares both revisions on their
   recorded layouts.
 
@@ -259,6 +273,7 @@ early sign-off on the placed database, and the floorplan check.
 both sign-off configurations and every own check, and fails if any fails. It
 takes both revisions to global route side by side (global route on four
 threads), then routes them one after the other on 14 threads, since a
-routing run takes about 33 GB; the base revision is finished while the final
-one routes.
+routing run takes about 33 GB, then finishes them one after the other, the
+base revision's views being written while the final revision is finished.
+A run that is stopped goes on from the last stage that it completed.
 Other targets are listed in the Makefile's banner.
