@@ -80,6 +80,8 @@ without the 16 SRAMs (11,235.8 um2).
    held-base-named17     base      ECO route    .       .        .          .         44      .           closure.rst
    release-9beaac0       base      sign-off     +6.5    0        +3.4       .         0       10,295      release.rst
    release-9beaac0       final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
+   skew-base-trial       base      ECO          +6.46   0        -8.17      .         .       .           closure.rst
+   skew-final-trial      final     ECO          +9.52   0        -7.20      .         .       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -158,7 +160,12 @@ special wiring (``PAU_SLEW_ROUTE=held``), with the settings of their row of
 figure is the router's count at the end of its last session (named25 failed
 in its fifth and last session; the others were stopped).
 The ``release-9beaac0`` rows are release 1.0: ``make signoff`` from a clean
-clone of commit 9beaac0, with the sign-off runs in it (``release.rst``).
+clone of commit 9beaac0, with the sign-off runs in it (``release.rst``). The
+``skew-*-trial`` rows are the recorded routes finished again with the
+register spread step on (``PAU_VT_SKEW=1``), with the ECO session's own
+slack at its end (its hold is not sign-off's, ``closure.rst``, section 15);
+the final revision's was stopped in its hold step, and its row gives the
+ECO's figures then. No sign-off run was made on them.
 
 The records are listed below.
 
@@ -176,7 +183,8 @@ The records are listed below.
   revisions in it.
 - ``closure.rst``: placement at 0.55, the layer capacities of global route,
   detailed routing and sign-off in the frozen outline, the routing ECO, the
-  threshold-voltage ECO, both revisions' second routes and the slew ECOs.
+  threshold-voltage ECO, both revisions' second routes, the slew ECOs and
+  the register spread step.
 - ``final_drop.rst``: base against final on the routed layouts of the frozen
   outline.
 - ``release.rst``: release 1.0, ``make signoff`` from a clean checkout.

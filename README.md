@@ -149,7 +149,11 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   is balanced with placement estimates, and the routed clock wires move the
   groups apart. A step of the threshold-voltage ECO that gives the clock
   cells of the latest and earliest registers a faster or slower twin
-  (`PAU_VT_SKEW=1`, flow/eco_skew.tcl) is on trial, off by default.
+  (`PAU_VT_SKEW=1`, flow/eco_skew.tcl) brought the base to 47.2 ps in a trial
+  on its recorded route, and the final revision's step to 46.7 ps in a
+  trial that was stopped in its hold step
+  (runs/closure.rst, section 15). It is off by default until both revisions
+  are recorded again with it.
 - **Hold buffers.** 8,207 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
