@@ -31,6 +31,18 @@ run vt-final-54125c9 (signed off). Some figures still come from the
 earlier layouts of the frozen outline, finished without the ECO (run
 route-f913601), and say so.
 
+After release 1.0 both revisions were recorded again on the same routes
+with the ECO's register spread step (runs skew-base-49771e8, not signed off
+for the same slew pins, and skew-final-49771e8, signed off; record
+"Closure", section 16). The step gave 45 (base) and 100 (final) clock cells
+another threshold-voltage twin, and its hold step then changed a few more
+cells, so no cell moved and no wire changed. Its sign-off figures are: setup
++6.5 and +9.5 ps, hold +3.0 and +1.8 ps, register spread at the slow corner
+47.2 and 46.1 ps, port skew of ``clk`` 26.7 and 31.9 ps. The port slack,
+clock and view tables of these notes were made on the layouts of release
+1.0 (runs vt-base-54125c9 and vt-final-54125c9) and were not made again
+on these, where the arrivals of the latest and earliest registers moved.
+
 2. Revisions
 ============
 

@@ -128,6 +128,13 @@ export PAU_GRT_SLEW_MARGIN   = 30
 export PAU_GRT_CAP_MARGIN    = 20
 export PAU_GRT_CLOCK_SINK_UM = 70
 
+# A fanout limit for the stage's repair, and the distance over which an
+# output buffer is moved to its pin (hooks/grt_stage.tcl); zero leaves both
+# off. Both revisions' recorded routes were made with both off; a trial of
+# them on the base is in runs/closure.rst, section 16.
+export PAU_GRT_MAX_FANOUT       = 0
+export PAU_GRT_OUTPUT_BUFFER_UM = 0
+
 # Sign-off's slew misses were on long nets drawn on the resistive lower
 # layers (M2 and M3 have two to four times the resistance of M6 and M7 per
 # micron in the platform's figures). Global route weighs resistance when it
@@ -175,8 +182,9 @@ export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
 # in ps. The design plan aims at about 50 ps and make check-skew fails over
 # 50. The hold step after it may make a capture register's clock cells
 # faster, which it keeps only while the spread stays within the limit; the
-# target leaves that step room.
-export PAU_VT_SKEW           ?= 0
+# target leaves that step room. On since both revisions were recorded with it
+# (runs/closure.rst, section 16).
+export PAU_VT_SKEW           ?= 1
 export PAU_VT_SKEW_TARGET    ?= 45
 export PAU_VT_SKEW_LIMIT     ?= 48
 

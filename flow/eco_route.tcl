@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # eco_route.tcl  Placement and routing steps shared by the finish stage's ECOs
 # ---------------------------------------------------------------------------
-# Sourced by hooks/pre_final_report.tcl (PAU_ECO=1) and eco_slew.tcl.
+# Sourced by hooks/pre_final_report.tcl (PAU_ECO=1), eco_slew.tcl and
+# hooks/grt_stage.tcl (the output buffer procedure only).
 
 # name -> {master x y orientation} of every instance.
 proc pau_eco_cells {block} {
@@ -301,4 +302,46 @@ proc pau_eco_wire_shapes {wire} {
         }
     }
     return $shapes
+}
+
+# Moves each output port's buffer that stands more than limit_um from its
+# pin to beside it, inside the core, and returns how many it moved; the
+# caller legalizes. The Liberty view has no wire between an output's last
+# cell and its pin, so a long one there makes the view's clock-to-output arc
+# early. Each move is reported with the given prefix.
+proc pau_move_output_buffers {block limit_um prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set far_limit [expr {$limit_um * $dbu}]
+    set moved_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $drivers] != 1} continue
+        set inst [[lindex $drivers 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set pin  [$bterm getBBox]
+        set cell [$inst getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set distance [expr {abs($px - ([$cell xMin] + [$cell xMax]) / 2) + abs($py - ([$cell yMin] + [$cell yMax]) / 2)}]
+        if {$distance <= $far_limit} continue
+        set width  [expr {[$cell xMax] - [$cell xMin]}]
+        set height [expr {[$cell yMax] - [$cell yMin]}]
+        set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $inst setLocation $x $y
+        puts [format "%s: output buffer %s of %s moved %.1f um to its pin" $prefix \
+                  [$inst getName] [$bterm getName] [expr {double($distance) / $dbu}]]
+        incr moved_buffers
+    }
+    puts "$prefix: $moved_buffers output buffers moved"
+    return $moved_buffers
 }

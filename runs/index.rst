@@ -82,6 +82,9 @@ without the 16 SRAMs (11,235.8 um2).
    release-9beaac0       final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
    skew-base-trial       base      ECO          +6.46   0        -8.17      .         .       .           closure.rst
    skew-final-trial      final     ECO          +9.52   0        -7.20      .         .       .           closure.rst
+   grt-fanout-trial      base      global rt.   -7.0    .        .          0         .       .           closure.rst
+   skew-final-49771e8    final     sign-off     +9.5    0        +1.8       .         0       10,775      closure.rst
+   skew-base-49771e8     base      sign-off     +6.5    0        +3.0       .         0       10,295      closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -163,9 +166,11 @@ The ``release-9beaac0`` rows are release 1.0: ``make signoff`` from a clean
 clone of commit 9beaac0, with the sign-off runs in it (``release.rst``). The
 ``skew-*-trial`` rows are the recorded routes finished again with the
 register spread step on (``PAU_VT_SKEW=1``), with the ECO session's own
-slack at its end (its hold is not sign-off's, ``closure.rst``, section 15);
-the final revision's was stopped in its hold step, and its row gives the
-ECO's figures then. No sign-off run was made on them.
+slack at its end (its hold is not sign-off's, ``closure.rst``, section 15).
+The ``skew-*-49771e8`` rows are the same layouts recorded by ``signoff run
+--record`` (section 16), the layouts now recorded. ``grt-fanout-trial`` is
+the base revision's global route stage with a fanout limit of 32 and a 45 %
+slew margin, not routed (section 16).
 
 The records are listed below.
 

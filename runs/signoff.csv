@@ -6,11 +6,11 @@ pau,core_area_um2,38086.4
 pau,die_area_um2,39870
 pau,excepted_endpoints,764
 pau,exceptions,20
-pau,hold_slack_ns,0.00339
-pau,max_delays_ns,12.7401
+pau,hold_slack_ns,0.003023
+pau,max_delays_ns,12.7393
 pau,period_ns,1.111
-pau,power_mw,111.133
-pau,setup_slack_ns,0.006472
+pau,power_mw,111.251
+pau,setup_slack_ns,0.006464
 pau,synth_cells,52628
 pau,timed_endpoints,53438
 pau,wire_length_um,668815
@@ -21,11 +21,11 @@ pau_final,core_area_um2,38086.4
 pau_final,die_area_um2,39870
 pau_final,excepted_endpoints,768
 pau_final,exceptions,20
-pau_final,hold_slack_ns,0.006398
-pau_final,max_delays_ns,12.7162
+pau_final,hold_slack_ns,0.001777
+pau_final,max_delays_ns,12.7169
 pau_final,period_ns,1.111
-pau_final,power_mw,111.482
-pau_final,setup_slack_ns,0.005909
+pau_final,power_mw,111.525
+pau_final,setup_slack_ns,0.009523
 pau_final,synth_cells,57898
 pau_final,timed_endpoints,53510
 pau_final,wire_length_um,655374

@@ -8,7 +8,7 @@
 
 source $::env(PAU_FLOW)/hooks/pre_global_route.tcl
 
-foreach name {PAU_GRT_SLEW_MARGIN PAU_GRT_CAP_MARGIN PAU_GRT_CLOCK_SINK_UM} {
+foreach name {PAU_GRT_SLEW_MARGIN PAU_GRT_CAP_MARGIN PAU_GRT_CLOCK_SINK_UM PAU_GRT_MAX_FANOUT PAU_GRT_OUTPUT_BUFFER_UM} {
     if {![env_var_exists_and_non_empty $name]} {
         error "grt_stage: $name is not set"
     }
@@ -76,9 +76,44 @@ foreach entry $far_sinks {
               [$inst getName] [expr {double($distance) / $dbu}] $driver_name]
 }
 puts "grt_stage: [llength $far_sinks] clock sink buffers inserted"
-if {[llength $far_sinks] > 0} {
+
+# ---------------------------------------------------------------------------
+# Output buffers far from their pin
+# ---------------------------------------------------------------------------
+
+# The Liberty view has no wire between an output's last cell and its pin, so
+# a long one there makes the view's clock-to-output arc early: out_valid[0]
+# of both routed revisions, with its buffer 84 um from the pin, read 5.6 ps
+# (base) and 5.2 ps (final) early at FF, against the view check's 5 ps. An
+# output buffer more than the given distance from its pin is moved beside
+# it before the wires are drawn, and legalization below finds its row. Zero
+# leaves the buffers where placement put them.
+set moved_buffers 0
+if {$::env(PAU_GRT_OUTPUT_BUFFER_UM) > 0} {
+    source $::env(PAU_FLOW)/eco_route.tcl
+    set moved_buffers [pau_move_output_buffers $block $::env(PAU_GRT_OUTPUT_BUFFER_UM) grt_stage]
+}
+if {[llength $far_sinks] > 0 || $moved_buffers > 0} {
     detailed_placement
     check_placement -verbose
+}
+
+# ---------------------------------------------------------------------------
+# Fanout limit of this stage's repair
+# ---------------------------------------------------------------------------
+
+# On the base revision's second route, three nets of 54 to 59 loads, each
+# driven by a BUFx10 of placement's repair inside the crossbar's band, read
+# 322 to 339 ps at their far loads on the extracted wires at SS against
+# 148 to 170 ps on this stage's wires: more than twice, where the other nets
+# over 250 ps read a median of 1.33 times (runs/closure.rst, section 16). No
+# slew margin reaches them, so the stage's repair splits every net of more
+# loads than the given limit. The limit stays in the SDC that the stage
+# writes; the later stages draw wires and change threshold voltages only,
+# and sign-off reads its own constraints. Zero sets no limit.
+if {$::env(PAU_GRT_MAX_FANOUT) > 0} {
+    set_max_fanout $::env(PAU_GRT_MAX_FANOUT) [current_design]
+    puts "grt_stage: repair with a fanout limit of $::env(PAU_GRT_MAX_FANOUT)"
 }
 
 # ---------------------------------------------------------------------------

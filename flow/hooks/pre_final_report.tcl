@@ -184,37 +184,7 @@ puts "eco: $port_buffers port buffers inserted"
 # of the routed final revision, with its buffer 84 um from the pin, read
 # 5.1 ps early at FF. An output buffer more than 20 um from its pin is moved
 # beside it, and legalization below finds its row.
-set core [$block getCoreArea]
-set far_limit [expr {20 * $dbu}]
-set moved_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
-        }
-    }
-    if {[llength $drivers] != 1} continue
-    set inst [[lindex $drivers 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set pin  [$bterm getBBox]
-    set cell [$inst getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set distance [expr {abs($px - ([$cell xMin] + [$cell xMax]) / 2) + abs($py - ([$cell yMin] + [$cell yMax]) / 2)}]
-    if {$distance <= $far_limit} continue
-    set width  [expr {[$cell xMax] - [$cell xMin]}]
-    set height [expr {[$cell yMax] - [$cell yMin]}]
-    set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    $inst setLocation $x $y
-    puts [format "eco: output buffer %s of %s moved %.1f um to its pin" [$inst getName] [$bterm getName] [expr {double($distance) / $dbu}]]
-    incr moved_buffers
-}
-puts "eco: $moved_buffers output buffers moved"
+pau_move_output_buffers $block 20 eco
 
 # A register far from its leaf buffer gets its clock over a long wire. In the
 # routed base revision the core reset synchronizer's first stage sat 95 um

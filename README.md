@@ -22,7 +22,7 @@ band between them, ingress on the west edge, egress on the east edge.
 ![Final revision, second route](runs/pau_final_routed_second.png)
 
 The final revision routed a second time (cells and macros, run
-route-2bc17f7), the layout that is signed off (run vt-final-54125c9).
+route-2bc17f7), the layout that is signed off (run skew-final-49771e8).
 
 ## Status
 
@@ -34,6 +34,15 @@ final revision is **signed off** (SIGNOFF PASS, and the release bars of
 33 pins over the slew limit at the slow corner left, listed in
 `signoff/pending` with their cause and best figure, so its `signoff run
 --release` fails on that item alone. Release 1.0 goes out with that miss.
+
+After release 1.0, both revisions were recorded again with the register
+spread step of the threshold-voltage ECO turned on (`PAU_VT_SKEW=1`, runs
+skew-base-49771e8 and skew-final-49771e8, runs/closure.rst sections 15 and
+16): the same routes, with clock cells swapped to another threshold-voltage
+twin, so that the registers of `clk` now arrive within 47.2 ps (base) and
+46.1 ps (final) at the slow corner, against the plan's aim of about 50 ps.
+The verdicts are those of release 1.0; the figures below are the new
+recording's.
 
 The final revision is **signed off**; the base revision is not, with 33 pins
 over the slew limit at the slow corner left. The first pass routed both
@@ -56,11 +65,11 @@ LVT, SLVT or RVT twin, which share one abstract in the kit, so no cell moves
 and no wire is drawn again (runs/closure.rst, sections 10 and 12).
 
 - **Final revision: SIGNOFF PASS** (`signoff run signoff/pau_final.toml`,
-  29 checks passed, run vt-final-54125c9): setup +5.9 ps, hold +6.4 ps, no
+  29 checks passed, run skew-final-49771e8): setup +9.5 ps, hold +1.8 ps, no
   slew pin and no clock pin over its limit.
-- **Base revision: not signed off** (run vt-base-54125c9, SIGNOFF OPEN: 27
+- **Base revision: not signed off** (run skew-base-49771e8, SIGNOFF OPEN: 27
   checks pass, electrical open on the one pending row): setup +6.5 ps and
-  hold +3.4 ps pass, and so do the clocks, routing, DRC and LVS; 33 pins at
+  hold +3.0 ps pass, and so do the clocks, routing, DRC and LVS; 33 pins at
   SS (23 at TT, 36 at FF, worst 348 ps) are over the 320 ps slew limit, the
   far loads of four long nets whose drivers are already the fast twin. A slew ECO for them (flow/eco_slew.tcl, a buffer
   near each group of far loads, then routing) was tried with the other wires
@@ -72,7 +81,9 @@ and no wire is drawn again (runs/closure.rst, sections 10 and 12).
   with every other wire held as special wiring (`PAU_SLEW_ROUTE=held`) kept
   the other wires, but its router did not converge round the new buffer in
   the crossbar's band (15 to 44 violations a session). The step is off by
-  default (`PAU_ECO_SLEW=0`).
+  default (`PAU_ECO_SLEW=0`). A global route stage with a fanout limit of
+  32 and a 45 % slew margin lost 38 ps of setup at that stage and was not
+  routed (runs/closure.rst, section 16).
 
 The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
 then routes the whole design again, did not converge: its new route was not
@@ -89,27 +100,28 @@ the outline and pins never change.
 ## Targets and results
 
 Each figure names the run that made it. "Base" is the layout of run
-vt-base-54125c9 and "Final" that of run vt-final-54125c9: each revision's
-second route (run route-2bc17f7, from the global route stage of commit
-2bc17f7, routed on 14 threads), finished with the threshold-voltage ECO of
-commit 54125c9. Sign-off figures are from `signoff run --record` on them
-(runs/signoff.csv, runs/closure.rst sections 12 and 13).
+skew-base-49771e8 and "Final" that of run skew-final-49771e8: each
+revision's second route (run route-2bc17f7, from the global route stage of
+commit 2bc17f7, routed on 14 threads), finished with the threshold-voltage
+ECO of commit 49771e8 with its register spread step. Sign-off figures are
+from `signoff run --record` on them (runs/signoff.csv, runs/closure.rst
+section 16); own checks were run on the same layouts.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +6.5 ps | +5.9 ps | signoff run |
-| Hold slack, fast corner | >= 0 | +3.4 ps | +6.4 ps | signoff run |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +6.5 ps | +9.5 ps | signoff run |
+| Hold slack, fast corner | >= 0 | +3.0 ps | +1.8 ps | signoff run |
 | Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks |
 | Slew, capacitance, fanout, both modes | no pin over | 33 pins over slew at SS (23 TT, 36 FF, worst 348 ps) | none | signoff run, electrical check |
-| Clock slew, typical corner | <= 60 ps | 28.5 ps | 26.1 ps | signoff run, clocks check |
+| Clock slew, typical corner | <= 60 ps | 28.5 ps | 25.2 ps | signoff run, clocks check |
 | Parasitics of every net | all | all | all | signoff run, parasitics check |
-| Static IR drop per rail | <= 3 % | VDD 1.22 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
-| Power on the bench workload | reported | 111.1 mW | 111.5 mW | signoff run, power check, TT (estimate, as above) |
+| Static IR drop per rail | <= 3 % | VDD 1.23 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
+| Power on the bench workload | reported | 111.3 mW | 111.5 mW | signoff run, power check, TT (estimate, as above) |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 9.9 % | 10.6 % | make check-slvt |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 66.3 ps | 70.3 ps | make check-skew, with the layout's SPEF |
+| SLVT share of cells | <= 25 % | 10.0 % | 10.6 % | make check-slvt |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 47.2 ps | 46.1 ps | make check-skew, with the layout's SPEF |
 | Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating |
 | Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,207 (57) | 7,400 (43) | make count-hold |
 | Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan |
@@ -144,16 +156,11 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   route stage's margin on the second route, and the slew ECO with the wires
   kept by the router, with the whole design routed again and with the other
   wires held.
-- **Clock skew.** 66.3 ps (base) and 70.3 ps (final) among the registers of
-  `clk` at the slow corner, against the plan's aim of about 50 ps. The tree
-  is balanced with placement estimates, and the routed clock wires move the
-  groups apart. A step of the threshold-voltage ECO that gives the clock
-  cells of the latest and earliest registers a faster or slower twin
-  (`PAU_VT_SKEW=1`, flow/eco_skew.tcl) brought the base to 47.2 ps in a trial
-  on its recorded route, and the final revision's step to 46.7 ps in a
-  trial that was stopped in its hold step
-  (runs/closure.rst, section 15). It is off by default until both revisions
-  are recorded again with it.
+- **Clock skew.** Met on the recorded layouts since the register spread
+  step (47.2 ps base, 46.1 ps final at the slow corner, aim about 50 ps;
+  `make check-skew` passes). Release 1.0's layouts, without the step, read
+  66.3 and 70.3 ps (runs/closure.rst, sections 15 and 16). With the step,
+  the final revision's hold slack at sign-off fell from +6.4 to +1.8 ps.
 - **Hold buffers.** 8,207 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
@@ -163,8 +170,10 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   5.2 ps (final) early against the check's 5 ps tolerance, because its output
   buffer stands about 84 um from its pin and the Liberty view has no wire
   after the last cell. The routing ECO (`PAU_ECO=1`) moves such buffers to
-  their pins; the global route stage does not yet (runs/own_checks.rst,
-  section 5).
+  their pins, and the global route stage now can (`PAU_GRT_OUTPUT_BUFFER_UM`),
+  but both recorded routes were made without it, so the step is off until a
+  revision is routed again (runs/own_checks.rst, section 5; runs/closure.rst,
+  section 16).
 - **Reproduction and release.** `make signoff` from a clean clone of commit
   9beaac0 rebuilt both revisions in two parts, since it takes longer than the
   part of a working session that is left for it (runs/release.rst): the
@@ -177,8 +186,14 @@ commit 54125c9. Sign-off figures are from `signoff run --record` on them
   shared the machine; that step was run again by hand and read SIGNOFF
   OPEN, as recorded. `signoff run --release` passes on the final revision
   and fails on the base revision's slew row alone.
-- **Final drop.** runs/final_drop.rst compares both revisions on their
-  recorded layouts.
+- **Final drop.** runs/final_drop.rst compares both revisions on release
+  1.0's layouts (runs vt-base-54125c9 and vt-final-54125c9); it was not made
+  again on the layouts recorded with the register spread step.
+- **Recording after release 1.0.** The layouts recorded with the register
+  spread step were made by the finish stage on four threads in a scratch
+  folder (the Makefile runs it on 14; the release run had shown the same
+  figures from either count for the stage without the step), and
+  `make signoff` from a clean clone has not been run on this recording.
 
 ## Verification
 
