@@ -23,25 +23,24 @@ revisions (section 2) use one outline, one pin list and one clock structure.
 Every register group that shares a load enable is clock-gated, and the
 registers of ``clk`` are balanced on one tree.
 
-Each figure in these notes names the run that made it. The layouts that
-sign-off recorded are the second routes of both revisions (run
-route-2bc17f7), finished with the threshold-voltage ECO of commit 54125c9:
-run vt-base-54125c9 (not signed off: 33 pins over the slew limit at SS) and
-run vt-final-54125c9 (signed off). Some figures still come from the
-earlier layouts of the frozen outline, finished without the ECO (run
-route-f913601), and say so.
+Each figure in these notes names the run that made it. Both revisions are
+signed off (``signoff run`` gives SIGNOFF PASS) on the layouts that sign-off
+recorded:
 
-After release 1.0 both revisions were recorded again on the same routes
-with the ECO's register spread step (runs skew-base-49771e8, not signed off
-for the same slew pins, and skew-final-49771e8, signed off; record
-"Closure", section 16). The step gave 45 (base) and 100 (final) clock cells
-another threshold-voltage twin, and its hold step then changed a few more
-cells, so no cell moved and no wire changed. Its sign-off figures are: setup
-+6.5 and +9.5 ps, hold +3.0 and +1.8 ps, register spread at the slow corner
-47.2 and 46.1 ps, port skew of ``clk`` 26.7 and 31.9 ps. The port slack,
-clock and view tables of these notes were made on the layouts of release
-1.0 (runs vt-base-54125c9 and vt-final-54125c9) and were not made again
-on these, where the arrivals of the latest and earliest registers moved.
+- base: run route3-base-741fa9f, the base revision's third route, from a
+  global route stage that splits every net of more than 32 loads, repairs
+  slew with a 45 % margin and moves each output buffer more than 20 um from
+  its pin beside it (record "Closure", section 17): setup +5.4 ps, hold
+  +3.9 ps;
+- final: run skew-final-49771e8, the final revision's second route (run
+  route-2bc17f7) (record "Closure", section 16): setup +9.5 ps, hold
+  +1.8 ps.
+
+Both were finished with the threshold-voltage ECO and its register spread
+step, which give cells another threshold-voltage twin, so no cell moves and
+no wire changes in the ECO. Both have the same pins and outline (``make
+check-pins``). The port slack, clock, drop and view figures of these notes
+were made on these layouts.
 
 2. Revisions
 ============
@@ -135,46 +134,46 @@ at the edge and outputs are captured at it (minimum delay 0). The figures do
 not include the typical corner. The functional mode of the base revision is
 given in the following table, in ps.
 
-.. table:: Port slack, functional mode, base revision (run vt-base-54125c9)
+.. table:: Port slack, functional mode, base revision (run route3-base-741fa9f)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     68.2      345.1     51.5     15.1
-   ``req_ready``            555     319.5     415.2     113.3    57.4
-   Egress outputs           500     176.9     346.9     78.7     33.2
-   ``out_ready``            555     100.3     303.9     35.0     10.9
-   APB inputs               5,000   4,681.2   4,823.9   53.9     16.2
-   APB outputs              5,000   4,827.1   4,894.0   87.0     40.3
-   ``scan_in[14:0]``        555.5   224.3     374.3     25.9     5.5
-   ``scan_out[14:0]``       555.5   251.7     377.5     112.2    52.5
-   ``scan_in[15]``          5,000   4,831.7   4,903.7   32.7     7.1
-   ``scan_out[15]``         5,000   4,737.8   4,845.9   192.5    100.5
+   Ingress inputs           445     79.0      344.6     51.0     10.7
+   ``req_ready``            555     331.6     422.4     110.7    58.1
+   Egress outputs           500     183.1     356.7     76.5     34.8
+   ``out_ready``            555     111.2     307.5     38.5     9.2
+   APB inputs               5,000   4,678.3   4,822.6   54.0     17.1
+   APB outputs              5,000   4,824.9   4,893.0   87.0     40.3
+   ``scan_in[14:0]``        555.5   225.5     381.4     34.7     9.5
+   ``scan_out[14:0]``       555.5   249.5     379.9     107.0    51.6
+   ``scan_in[15]``          5,000   4,831.1   4,903.4   33.1     7.3
+   ``scan_out[15]``         5,000   4,729.6   4,842.3   200.5    104.8
    =======================  ======  ========  ========  =======  =======
 
 The functional mode of the final revision is given in the following table, in
 ps.
 
-.. table:: Port slack, functional mode, final revision (run vt-final-54125c9)
+.. table:: Port slack, functional mode, final revision (run skew-final-49771e8)
 
    =======================  ======  ========  ========  =======  =======
    Ports                    Budget  Setup SS  Setup FF  Hold SS  Hold FF
    =======================  ======  ========  ========  =======  =======
-   Ingress inputs           445     41.0      336.5     52.8     10.1
-   ``req_ready``            555     310.3     391.2     124.3    67.9
-   Egress outputs           500     172.0     341.2     76.2     33.8
-   ``out_ready``            555     103.9     314.6     51.9     14.8
+   Ingress inputs           445     57.4      331.5     55.1     1.8
+   ``req_ready``            555     312.9     396.5     118.5    69.2
+   Egress outputs           500     166.1     343.5     76.5     36.6
+   ``out_ready``            555     105.8     311.5     55.2     12.0
    APB inputs               5,000   4,658.8   4,807.5   53.8     17.7
    APB outputs              5,000   4,819.5   4,893.4   87.2     40.3
-   ``scan_in[14:0]``        555.5   197.5     377.9     17.0     8.5
-   ``scan_out[14:0]``       555.5   304.7     406.7     107.9    49.1
+   ``scan_in[14:0]``        555.5   203.1     375.7     20.3     4.6
+   ``scan_out[14:0]``       555.5   302.8     409.8     104.6    51.7
    ``scan_in[15]``          5,000   4,826.7   4,900.6   35.4     9.6
    ``scan_out[15]``         5,000   4,753.1   4,856.4   177.7    92.0
    =======================  ======  ========  ========  =======  =======
 
 Every figure is positive. The worst, hold at FF on the base's
-``scan_in[14:0]`` (+5.5 ps) and on the final revision's ``scan_in[14:0]``
-(+8.5 ps), lie near the sign-off runs' worst hold (+3.4 ps and +6.4 ps),
+``scan_in[15]`` (+7.3 ps) and on the final revision's ingress inputs
+(+1.8 ps), lie near the sign-off runs' worst hold (+3.9 ps and +1.8 ps),
 which sign-off reads on its own extraction. The scan ports in the shift mode are given in
 the following table. They were timed with the ``scan_en`` case removed,
 because OpenSTA stops the clock at every gate whose test enable is held at 1.
@@ -184,12 +183,12 @@ because OpenSTA stops the clock at every gate whose test enable is held at 1.
    ========  ====================  ======  ========  ========  =======  =======
    Revision  Ports                 Budget  Setup SS  Setup FF  Hold SS  Hold FF
    ========  ====================  ======  ========  ========  =======  =======
-   Base      ``scan_in[14:0]``     5,000   4,656.1   4,804.5   46.7     18.3
-   Base      ``scan_out[14:0]``    5,000   4,708.9   4,836.3   91.4     39.7
-   Base      ``scan_in[15]``       5,000   4,831.5   4,899.1   39.6     14.1
-   Base      ``scan_out[15]``      5,000   4,738.0   4,850.5   185.6    93.6
-   Final     ``scan_in[14:0]``     5,000   4,632.9   4,806.7   32.8     20.9
-   Final     ``scan_out[14:0]``    5,000   4,758.3   4,866.9   92.1     36.7
+   Base      ``scan_in[14:0]``     5,000   4,658.6   4,815.4   51.0     22.3
+   Base      ``scan_out[14:0]``    5,000   4,705.4   4,834.9   90.7     38.9
+   Base      ``scan_in[15]``       5,000   4,831.1   4,898.9   39.7     14.2
+   Base      ``scan_out[15]``      5,000   4,729.6   4,846.8   193.8    97.9
+   Final     ``scan_in[14:0]``     5,000   4,637.5   4,807.8   35.1     19.6
+   Final     ``scan_out[14:0]``    5,000   4,757.3   4,866.7   89.9     36.7
    Final     ``scan_in[15]``       5,000   4,826.0   4,895.9   42.6     16.8
    Final     ``scan_out[15]``      5,000   4,753.8   4,861.2   170.5    84.9
    ========  ====================  ======  ========  ========  =======  =======
@@ -199,7 +198,7 @@ These sessions differ from sign-off's shift mode, which keeps the
 SDC chooses another reference register on the tree of the session.
 
 In the shift mode every other port had at least 4.3 ns of setup slack, and
-at least 20.4 ps (base) and 21.3 ps (final) of hold slack.
+at least 21.9 ps (base) and 16.8 ps (final) of hold slack.
 
 4. Clocks
 =========
@@ -224,8 +223,8 @@ drives the 76 flip-flops of the APB bridge and its reset synchronizer through a
 small tree of its own.
 
 The clock arrivals were measured by ``make check-skew`` on the recorded
-layouts (runs vt-base-54125c9 and vt-final-54125c9), one mode and corner a
-session, with the flow's extracted parasitics. Each figure
+layouts (runs route3-base-741fa9f and skew-final-49771e8), one mode and
+corner a session, with the flow's extracted parasitics. Each figure
 is the late rising arrival at a register's clock pin with the SDC's derates,
 counted from the clock pin of the block. The ingress and egress units hold
 the port registers of ``clk`` (lane buffers, ``req_ready`` and the egress
@@ -239,10 +238,10 @@ the functional mode are given in the following table, in ps.
    ========  ======  =====  ===============  ======  ===============  ===============
    Revision  Corner  Mean   All registers    Spread  Ingress unit     Egress unit
    ========  ======  =====  ===============  ======  ===============  ===============
-   Base      SS      557.0  531.5 to 597.8   66.3    531.5 to 573.4   536.2 to 582.4
-   Base      FF      324.7  305.5 to 357.9   52.4    318.2 to 340.7   314.0 to 354.2
-   Final     SS      531.7  499.6 to 569.9   70.3    499.6 to 553.7   510.5 to 545.2
-   Final     FF      309.3  291.0 to 345.3   54.2    307.1 to 345.3   300.2 to 318.9
+   Base      SS      557.6  531.6 to 578.6   47.0    531.6 to 576.2   539.2 to 576.2
+   Base      FF      324.9  305.4 to 343.1   37.7    318.4 to 341.9   314.7 to 338.4
+   Final     SS      532.5  513.0 to 559.1   46.1    513.0 to 554.8   516.9 to 545.2
+   Final     FF      309.5  293.0 to 343.0   50.0    308.3 to 343.0   300.7 to 318.9
    ========  ======  =====  ===============  ======  ===============  ===============
 
 The arrivals of ``pclk`` are given in the following table, in ps.
@@ -252,18 +251,22 @@ The arrivals of ``pclk`` are given in the following table, in ps.
    ========  ======  =====  ===============  ======  ===============
    Revision  Corner  Mean   All registers    Spread  APB bridge
    ========  ======  =====  ===============  ======  ===============
-   Base      SS      185.7  184.9 to 186.5   1.7     184.9 to 186.5
-   Base      FF      104.1  102.7 to 109.0   6.3     102.7 to 109.0
+   Base      SS      186.1  185.4 to 186.9   1.5     185.4 to 186.9
+   Base      FF      104.3  103.0 to 109.1   6.1     103.0 to 109.1
    Final     SS      185.9  184.8 to 187.1   2.3     184.8 to 187.0
    Final     FF      104.2  102.8 to 109.3   6.5     102.8 to 109.2
    ========  ======  =====  ===============  ======  ===============
 
-The spread of ``clk`` misses the design plan's aim of about 50 ps. The tree
-was balanced on placement estimates, and the routed clock wires moved the
-groups apart. The sign-off's ``clocks`` check measures the skew of the port
-registers alone, with its own extracted parasitics, against a limit of 5% of
-the period, and passed on both recorded layouts (34.0 ps on the final
-revision's ``clk`` port registers).
+The spread of ``clk`` at the slow corner meets the design plan's aim of
+about 50 ps on both layouts. The tree was balanced on placement estimates,
+and the routed clock wires moved the groups apart (66.3 and 70.3 ps on the
+layouts of release 1.0); the finish stage's register spread step then gave
+clock cells on the latest and earliest branches another threshold-voltage
+twin (record "Closure", sections 15 to 17). The sign-off's ``clocks`` check
+measures the skew of the port registers alone, with its own extracted
+parasitics, against a limit of 5% of the period, and passed on both
+recorded layouts (22.0 ps on the base's and 31.9 ps on the final
+revision's ``clk`` port registers at the slow corner).
 
 5. Resets
 =========
@@ -522,8 +525,8 @@ supply pins, which is 21 mV at the typical corner (0.7 V) where the drop is
 analysed, with each SRAM taken at 3 mW. The chip's drop above those pins adds
 to the block's, so the chip's own budget must leave room for these 3%. The
 measured figures are given in the following table. They come from ``signoff
-run --record`` on the recorded layouts (runs vt-base-54125c9 and
-vt-final-54125c9, record "Closure", sections 12 and 13).
+run --record`` on the recorded layouts (runs route3-base-741fa9f and
+skew-final-49771e8, record "Closure", sections 16 and 17).
 
 .. table:: Static drop and power
 
@@ -531,16 +534,16 @@ vt-final-54125c9, record "Closure", sections 12 and 13).
    Item                                      Base                   Final
    ========================================  =====================  =====================
    Limit per rail                            3% (21 mV)             3% (21 mV)
-   VDD drop, measured at sign-off            1.22% (8.56 mV)        0.97% (6.80 mV)
+   VDD drop, measured at sign-off            1.09% (7.65 mV)        0.97% (6.80 mV)
    VSS drop, measured at sign-off            0.92% (6.47 mV)        0.90% (6.28 mV)
-   Power, bench workload at TT               111.1 mW               111.5 mW
+   Power, bench workload at TT               111.7 mW               111.5 mW
    Of which SRAMs                            82.3 mW                82.3 mW
    ========================================  =====================  =====================
 
 The power was taken from the activity of the testbench's sustained workload
 (simulated without cell delays, so glitch power is left out). The same current
-flows in both rails. The worst drop on VDD lay at the SRAM of bank 8 in both
-revisions.
+flows in both rails. The worst drop on VDD lay at the clock root buffer of
+bank 0 on the base revision and at the SRAM of bank 8 on the final revision.
 
 12. Hand-off views
 ==================
@@ -588,20 +591,21 @@ outline pass:
   behind the block's outputs should be checked with the netlist and SPEF.
 - The model has no wire between an output's last cell and its pin. Where that
   wire is long, the arc misses the wire's share of the load, and
-  ``out_valid[0]`` is 5.6 ps (base) and 5.2 ps (final) early at the fast
-  corner with 4 fF on the recorded layouts, against the check's 5 ps. The
-  flow does not yet move such output buffers to their pins before routing.
+  ``out_valid[0]`` is 5.2 ps early at the fast corner with 4 fF on the final
+  revision's recorded layout, against the check's 5 ps. The base revision's
+  third route was made from a global route stage that moves such output
+  buffers beside their pins (``PAU_GRT_OUTPUT_BUFFER_UM``), and its arc is
+  within the tolerance; the final revision's route was made without it.
 - The model counts the clock insertion delay into the setup arcs of ``rst_n``
   and ``presetn`` (279 ps on ``rst_n`` at the slow corner). The resets are
   asynchronous and must be timed at the top by their route to the pins only.
 
 ``make views-write`` was run on both recorded layouts (runs
-vt-base-54125c9 and vt-final-54125c9), and ``make check-views`` passed 7 of
-its 8 steps on each: every step but the fast Liberty check, which failed on
-the ``out_valid[0]`` arc above. The typical corner's view and its two
-checks were added at commit e20cfee. The final revision's views are of its
-signed-off layout; the base revision's are of a layout that is not signed
-off.
+route3-base-741fa9f and skew-final-49771e8), both signed off. ``make
+check-views`` passed all 8 steps on the base revision's views and 7 of 8 on
+the final revision's: every step but the fast Liberty check, which failed
+on the ``out_valid[0]`` arc above. The typical corner's view and its two
+checks were added at commit e20cfee.
 
 13. Estimates
 =============
@@ -621,7 +625,5 @@ sign-off or with the real memory:
 - Static drop and power take the power of the SRAMs from the specification's
   3 mW each.
 
-The final revision is signed off. The base revision is not: its sign-off run
-misses hold by 3.8 ps on two scan-in endpoints, has 254 slew pins at SS and
-one clock pin at 75.7 ps at TT, all listed in ``signoff/pending`` (README,
-"What is open").
+Both revisions are signed off on the recorded layouts, and
+``signoff/pending`` is empty (README, "Status").

@@ -130,8 +130,9 @@ export PAU_GRT_CLOCK_SINK_UM = 70
 
 # A fanout limit for the stage's repair, and the distance over which an
 # output buffer is moved to its pin (hooks/grt_stage.tcl); zero leaves both
-# off. Both revisions' recorded routes were made with both off; a trial of
-# them on the base is in runs/closure.rst, section 16.
+# off. The final revision's recorded route was made with both off; the base
+# revision sets both, with a larger slew margin, for its third route
+# (base.mk; runs/closure.rst, sections 16 and 17).
 export PAU_GRT_MAX_FANOUT       = 0
 export PAU_GRT_OUTPUT_BUFFER_UM = 0
 

@@ -16,9 +16,13 @@ revisions are placed and routed in the one frozen outline (39,870 um2) with
 identical pins, and ``make check-pins`` finds the 914 entries of both
 identical.
 
-The final revision is signed off and the base revision is not (33 pins over
-the slew limit at SS, listed in ``signoff/pending``). The figures below are
-of the layouts recorded by ``signoff run --record``: each revision's second
+On the layouts of this comparison the final revision is signed off and the
+base revision is not (33 pins over the slew limit at SS, then listed in
+``signoff/pending``). The base revision has since been routed a third time,
+from other global route settings, and signed off (run route3-base-741fa9f,
+``closure.rst``, section 17); this comparison was not made again on that
+layout, whose flow differs from the final revision's. The figures below are
+of the layouts then recorded by ``signoff run --record``: each revision's second
 route from the global route stage of commit 2bc17f7 (run route-2bc17f7, 14
 threads), finished with the threshold-voltage ECO of commit 54125c9 (runs
 vt-base-54125c9 and vt-final-54125c9), with their sign-off runs of

@@ -82,9 +82,13 @@ without the 16 SRAMs (11,235.8 um2).
    release-9beaac0       final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
    skew-base-trial       base      ECO          +6.46   0        -8.17      .         .       .           closure.rst
    skew-final-trial      final     ECO          +9.52   0        -7.20      .         .       .           closure.rst
-   grt-fanout-trial      base      global rt.   -7.0    .        .          0         .       .           closure.rst
+   grt-fanout-trial      base      global rt.   +30.1   .        .          0         .       .           closure.rst
    skew-final-49771e8    final     sign-off     +9.5    0        +1.8       .         0       10,775      closure.rst
    skew-base-49771e8     base      sign-off     +6.5    0        +3.0       .         0       10,295      closure.rst
+   grt-repeat-741fa9f    base      global rt.   .       .        .          .         .       .           closure.rst
+   route3-base-741fa9f   base      det. route   .       .        .          .         0       .           closure.rst
+   route3-base-741fa9f   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
+   release-route3-base   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -168,9 +172,16 @@ clone of commit 9beaac0, with the sign-off runs in it (``release.rst``). The
 register spread step on (``PAU_VT_SKEW=1``), with the ECO session's own
 slack at its end (its hold is not sign-off's, ``closure.rst``, section 15).
 The ``skew-*-49771e8`` rows are the same layouts recorded by ``signoff run
---record`` (section 16), the layouts now recorded. ``grt-fanout-trial`` is
+--record`` (section 16); the final revision's is still the recorded layout. ``grt-fanout-trial`` is
 the base revision's global route stage with a fanout limit of 32 and a 45 %
-slew margin, not routed (section 16).
+slew margin, with the slack of its saved database read again (section 16;
+first misread as -7.0 ps). ``grt-repeat-741fa9f`` is the same stage run
+again at commit 741fa9f, whose database written as DEF, route guides and
+SDC equal the trial's (section 17; its slack was not read). The
+``route3-base-741fa9f`` rows are the trial's database routed and finished,
+and the layout recorded by ``signoff run --record``, SIGNOFF PASS (section
+17); ``release-route3-base`` is ``signoff run --release`` on it, SIGNOFF
+PASS.
 
 The records are listed below.
 

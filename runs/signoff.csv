@@ -1,19 +1,19 @@
 name,figure,value
 pau,bench_latency_cycles,9
 pau,bench_updates_per_cycle,5.71
-pau,cell_area_um2,10295.3
+pau,cell_area_um2,10602.1
 pau,core_area_um2,38086.4
 pau,die_area_um2,39870
 pau,excepted_endpoints,764
 pau,exceptions,20
-pau,hold_slack_ns,0.003023
-pau,max_delays_ns,12.7393
+pau,hold_slack_ns,0.003939
+pau,max_delays_ns,12.7408
 pau,period_ns,1.111
-pau,power_mw,111.251
-pau,setup_slack_ns,0.006464
+pau,power_mw,111.73
+pau,setup_slack_ns,0.005377
 pau,synth_cells,52628
 pau,timed_endpoints,53438
-pau,wire_length_um,668815
+pau,wire_length_um,677745
 pau_final,bench_latency_cycles,9
 pau_final,bench_updates_per_cycle,5.71
 pau_final,cell_area_um2,10775.2

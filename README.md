@@ -13,11 +13,12 @@ block is built flat in ASAP7 for 900 MHz at the slow corner, in two revisions
 that share one outline and one pin list: `base`, and `final`, which adds an
 atomic-min mode by the patch `eco/pau_final.patch`.
 
-![Routed base revision](runs/pau_base_routed_second.png)
+![Routed base revision, third route](runs/pau_base_routed_third.png)
 
-The base revision routed in the frozen outline (cells and macros, run
-route-2bc17f7): the macros in two rows of mirrored pairs, the logic in the
-band between them, ingress on the west edge, egress on the east edge.
+The base revision routed a third time in the frozen outline (cells and
+macros, run route3-base-741fa9f, the layout that is signed off): the macros
+in two rows of mirrored pairs, the logic in the band between them, ingress
+on the west edge, egress on the east edge.
 
 ![Final revision, second route](runs/pau_final_routed_second.png)
 
@@ -26,68 +27,67 @@ route-2bc17f7), the layout that is signed off (run skew-final-49771e8).
 
 ## Status
 
-**Release 1.0 is commit 9beaac0.** `make signoff` rebuilt both revisions from
-a clean clone of it, with an empty build folder, to the same layouts and
-sign-off figures as the recorded runs below (runs/release.rst). In it the
-final revision is **signed off** (SIGNOFF PASS, and the release bars of
-`signoff run --release` pass); the base revision is not (SIGNOFF OPEN), with
-33 pins over the slew limit at the slow corner left, listed in
-`signoff/pending` with their cause and best figure, so its `signoff run
---release` fails on that item alone. Release 1.0 goes out with that miss.
+**Both revisions are signed off** on the recorded layouts: `signoff run`
+gives SIGNOFF PASS for `signoff/pau.toml` (run route3-base-741fa9f) and
+for `signoff/pau_final.toml` (run skew-final-49771e8), and
+`signoff/pending` is empty.
 
-After release 1.0, both revisions were recorded again with the register
-spread step of the threshold-voltage ECO turned on (`PAU_VT_SKEW=1`, runs
-skew-base-49771e8 and skew-final-49771e8, runs/closure.rst sections 15 and
-16): the same routes, with clock cells swapped to another threshold-voltage
-twin, so that the registers of `clk` now arrive within 47.2 ps (base) and
-46.1 ps (final) at the slow corner, against the plan's aim of about 50 ps.
-The verdicts are those of release 1.0; the figures below are the new
-recording's.
-
-The final revision is **signed off**; the base revision is not, with 33 pins
-over the slew limit at the slow corner left. The first pass routed both
-revisions to GDS in a first outline and ran `signoff run` on them
-(runs/route.rst). Its misses and the missing clock gating outside the banks led
-to netlist changes: clock gating throughout, register copies in the crossbar,
-the reset synchronizers kept whole, buffered scan ports, a balanced clock tree
-and chains ordered by clock branch. The outline was then derived again from the
-gated netlist and frozen (runs/clock_gating.rst).
-
-In the frozen outline both revisions are routed from a global route stage
-that repairs with a 30 % slew margin, gives the flip-flops far from their
-clock driver a buffer of their own, times the ports from sign-off's
-reference register and weighs resistance when it assigns layers (run
-route-2bc17f7, runs/closure.rst sections 11 and 13), to no router violation,
-with the same pins and outline (`make check-pins` and sign-off's frozen
-check pass). The finish stage ends with a threshold-voltage ECO
-(`PAU_ECO=vt`, flow/eco_vt.tcl): on the extracted wires it gives cells their
-LVT, SLVT or RVT twin, which share one abstract in the kit, so no cell moves
-and no wire is drawn again (runs/closure.rst, sections 10 and 12).
-
+- **Base revision: SIGNOFF PASS** (`signoff run signoff/pau.toml --record`,
+  28 checks passed, run route3-base-741fa9f): setup +5.4 ps, hold +3.9 ps,
+  no pin over its slew, capacitance or fanout limit at any corner in either
+  mode (worst slew 296 ps at SS against 320 ps), clock slew 29.5 ps at TT.
+  It is the base's third route (runs/closure.rst, section 17), from a global
+  route stage that splits every net of more than 32 loads, repairs slew
+  with a 45 % margin and moves each output buffer that stands more than
+  20 um from its pin beside it (`flow/base.mk`).
+  `signoff run signoff/pau.toml --release` passes on it too (29 checks
+  passed).
 - **Final revision: SIGNOFF PASS** (`signoff run signoff/pau_final.toml`,
   29 checks passed, run skew-final-49771e8): setup +9.5 ps, hold +1.8 ps, no
-  slew pin and no clock pin over its limit.
-- **Base revision: not signed off** (run skew-base-49771e8, SIGNOFF OPEN: 27
-  checks pass, electrical open on the one pending row): setup +6.5 ps and
-  hold +3.0 ps pass, and so do the clocks, routing, DRC and LVS; 33 pins at
-  SS (23 at TT, 36 at FF, worst 348 ps) are over the 320 ps slew limit, the
-  far loads of four long nets whose drivers are already the fast twin. A slew ECO for them (flow/eco_slew.tcl, a buffer
-  near each group of far loads, then routing) was tried with the other wires
-  kept by the router: it passed over the whole design and stopped twice on
-  pins of untouched nets without an access point (DRT-1231), and the run was
-  stopped. A run that routes the whole design again after the buffers
-  (`PAU_SLEW_ROUTE=all`) routed clean, but its new wires put 54 other pins
-  over the limit. A run that routes the changed nets in a scratch session
-  with every other wire held as special wiring (`PAU_SLEW_ROUTE=held`) kept
-  the other wires, but its router did not converge round the new buffer in
-  the crossbar's band (15 to 44 violations a session). The step is off by
-  default (`PAU_ECO_SLEW=0`). A global route stage with a fanout limit of
-  32 and a 45 % slew margin lost 38 ps of setup at that stage and was not
-  routed (runs/closure.rst, section 16).
+  slew pin and no clock pin over its limit. It is the final revision's
+  second route, made with the shared global route settings.
 
-The routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`), which buffers and
-then routes the whole design again, did not converge: its new route was not
-the one that it had repaired on.
+**Release 1.0 is commit 9beaac0.** `make signoff` rebuilt both revisions from
+a clean clone of it, with an empty build folder, to the same layouts and
+sign-off figures as its recorded runs (runs/release.rst). In release 1.0 the
+final revision is signed off (SIGNOFF PASS, and the release bars of
+`signoff run --release` pass) and the base revision is not (SIGNOFF OPEN, 33
+pins over the slew limit at the slow corner, the miss that the base's third
+route removed). The recordings since (the register spread step, runs/closure.rst
+section 16, and the base's third route, section 17) were not built from a
+clean clone.
+
+How the layouts came to be: the first pass routed both revisions to GDS in a
+first outline and ran `signoff run` on them (runs/route.rst). Its misses and
+the missing clock gating outside the banks led to netlist changes: clock
+gating throughout, register copies in the crossbar, the reset synchronizers
+kept whole, buffered scan ports, a balanced clock tree and chains ordered by
+clock branch. The outline was then derived again from the gated netlist and
+frozen (runs/clock_gating.rst).
+
+In the frozen outline both revisions are routed from a global route stage
+that repairs with a slew margin (30 % shared, 45 % on the base), gives the
+flip-flops far from their clock driver a buffer of their own, times the
+ports from sign-off's reference register and weighs resistance when it
+assigns layers (runs/closure.rst sections 11, 13 and 17), to no router
+violation, with the same pins and outline (`make check-pins` and sign-off's
+frozen check pass). The finish stage ends with a threshold-voltage ECO
+(`PAU_ECO=vt`, flow/eco_vt.tcl) and its register spread step
+(`PAU_VT_SKEW=1`): on the extracted wires it gives cells their LVT, SLVT or
+RVT twin, which share one abstract in the kit, so no cell moves and no wire
+is drawn again (runs/closure.rst, sections 10, 12 and 15).
+
+The base revision's slew missed six attempts before its third route: the
+routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`, which buffers and
+then routes the whole design again, and did not converge), the global route
+stage's 30 % margin on the second route, and a slew ECO on the routed
+database (flow/eco_slew.tcl, `PAU_ECO_SLEW=1`, off by default) with the
+other wires kept by the router (stopped on DRT-1231), with the whole design
+routed again (54 other pins over the limit) and with the other wires held
+as special wiring (did not converge) (sections 13 and 14). The sixth, the
+global route stage that the third route came from, was first read as 38 ps
+short of setup and left unrouted; that figure was a misread row of the
+timing repair's table, and the stage had ended at +30.1 ps (section 16).
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
@@ -100,100 +100,74 @@ the outline and pins never change.
 ## Targets and results
 
 Each figure names the run that made it. "Base" is the layout of run
-skew-base-49771e8 and "Final" that of run skew-final-49771e8: each
-revision's second route (run route-2bc17f7, from the global route stage of
-commit 2bc17f7, routed on 14 threads), finished with the threshold-voltage
-ECO of commit 49771e8 with its register spread step. Sign-off figures are
-from `signoff run --record` on them (runs/signoff.csv, runs/closure.rst
-section 16); own checks were run on the same layouts.
+route3-base-741fa9f: the base revision's third route (global route stage of
+commit 741fa9f with the settings of `flow/base.mk`, detailed route on 14
+threads), finished with the threshold-voltage ECO and its register spread
+step. "Final" is the layout of run skew-final-49771e8: the final revision's
+second route (run route-2bc17f7), finished with the same ECO at commit
+49771e8. Sign-off figures are from `signoff run --record` on them
+(runs/signoff.csv, runs/closure.rst sections 16 and 17); own checks were run
+on the same layouts.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
-| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +6.5 ps | +9.5 ps | signoff run |
-| Hold slack, fast corner | >= 0 | +3.0 ps | +1.8 ps | signoff run |
+| Setup slack at 900 MHz, slow corner, OCV | >= 0 | +5.4 ps | +9.5 ps | signoff run |
+| Hold slack, fast corner | >= 0 | +3.9 ps | +1.8 ps | signoff run |
 | Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | signoff run, routing, drc and lvs checks |
-| Slew, capacitance, fanout, both modes | no pin over | 33 pins over slew at SS (23 TT, 36 FF, worst 348 ps) | none | signoff run, electrical check |
-| Clock slew, typical corner | <= 60 ps | 28.5 ps | 25.2 ps | signoff run, clocks check |
+| Slew, capacitance, fanout, both modes | no pin over | none (worst slew 296 ps at SS) | none | signoff run, electrical check |
+| Clock slew, typical corner | <= 60 ps | 29.5 ps | 25.2 ps | signoff run, clocks check |
 | Parasitics of every net | all | all | all | signoff run, parasitics check |
-| Static IR drop per rail | <= 3 % | VDD 1.23 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
-| Power on the bench workload | reported | 111.3 mW | 111.5 mW | signoff run, power check, TT (estimate, as above) |
+| Static IR drop per rail | <= 3 % | VDD 1.09 %, VSS 0.92 % | VDD 0.97 %, VSS 0.90 % | signoff run, ir check (estimate: SRAM power is sign-off's 3 mW) |
+| Power on the bench workload | reported | 111.7 mW | 111.5 mW | signoff run, power check, TT (estimate, as above) |
 | Sustained updates a cycle, random destinations | >= 5 | 5.71 | 5.71 | bench workload, 0c6dc40 |
 | Ingress to egress latency, uncontended | <= 10 cycles | 9 | 9 | bench latency, 0c6dc40 |
 | Starting utilization | 51.5 % base, <= 56 % final | 51.50 % | 52.94 % | make check-utilization, 0c6dc40 |
-| SLVT share of cells | <= 25 % | 10.0 % | 10.6 % | make check-slvt |
-| Clock skew among registers of `clk`, slow corner | about 50 ps | 47.2 ps | 46.1 ps | make check-skew, with the layout's SPEF |
+| SLVT share of cells | <= 25 % | 10.1 % | 10.6 % | make check-slvt |
+| Clock skew among registers of `clk`, slow corner | about 50 ps | 47.0 ps | 46.1 ps | make check-skew, with the layout's SPEF |
 | Flip-flops behind a clock gate | every shared enable | 11,215 of 12,451, 307 listed with a reason | 11,216 of 12,453, 308 listed | make check-gating |
-| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,207 (57) | 7,400 (43) | make count-hold |
+| Hold buffers, all (at SRAM inputs) | aim 2,500 | 8,228 (57) | 7,400 (43) | make count-hold |
 | Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16 | make check-scan |
 | No unknown control output after each reset | none | pass | pass | make check-reset, 0c6dc40 |
-| Hand-off views read back | every step passes | 7 of 8 steps pass; fast Liberty: `out_valid[0]` 5.6 ps early | 7 of 8 steps pass; fast Liberty: `out_valid[0]` 5.2 ps early | make views-write and make check-views |
+| Hand-off views read back | every step passes | 8 of 8 steps pass | 7 of 8 steps pass; fast Liberty: `out_valid[0]` 5.2 ps early | make views-write and make check-views |
 | Pin positions, base against final | identical | 914 entries identical | | make check-pins |
 | Cells (first estimate 47,000 / 51,000) | planned size | 52,616 | 57,886 | after the scan swap, 0c6dc40 |
-| SIGNOFF PASS | required | no: open electrical (slew) | yes: SIGNOFF PASS | signoff run signoff/pau.toml and signoff/pau_final.toml |
+| SIGNOFF PASS | required | yes: SIGNOFF PASS | yes: SIGNOFF PASS | signoff run signoff/pau.toml and signoff/pau_final.toml |
 
 ## What is open
 
-- **Base sign-off.** 33 pins at SS (23 at TT, 36 at FF) over the 320 ps
-  slew limit, listed in `signoff/pending` with their cause: the far loads of
-  four nets (54 to 59 loads, or 134 um) that a BUFx10 or BUFx5 of
-  placement's repair drives. The drivers are within the limit and already
-  SLVT, so only a buffer near the loads mends them. The slew ECO
-  (flow/eco_slew.tcl, `PAU_ECO_SLEW=1`) adds one to each group of at most
-  12 far loads. Routing only the changed nets did not work: the router in
-  this OpenROAD build passed over the whole design (about an hour on 14
-  threads), and a pin of an untouched net that lost its access point
-  (DRT-1231, a scan-enable pin, then a scan-in pin) sent it back to its
-  first pass twice, so that run was stopped (runs/closure.rst, section 13).
-  Routing the whole design again after the buffers (`PAU_SLEW_ROUTE=all`)
-  routed clean in 1 h 32 min, but the new wires put 54 pins over the limit
-  (worst 392.5 ps). Holding every other wire as special wiring in a scratch
-  session, so that the router draws only the changed nets
-  (`PAU_SLEW_ROUTE=held`, flow/eco_held_route.tcl), kept the other wires,
-  but the router did not converge: 15, 12, 7 and 44 violations in four
-  sessions, 41 of the last within 3 um of the new buffer in the crossbar's
-  band, where the held wires fill the tracks (section 14). Slew on the base
-  has now missed five attempts: the routing ECO (section 9), the global
-  route stage's margin on the second route, and the slew ECO with the wires
-  kept by the router, with the whole design routed again and with the other
-  wires held.
-- **Clock skew.** Met on the recorded layouts since the register spread
-  step (47.2 ps base, 46.1 ps final at the slow corner, aim about 50 ps;
-  `make check-skew` passes). Release 1.0's layouts, without the step, read
-  66.3 and 70.3 ps (runs/closure.rst, sections 15 and 16). With the step,
-  the final revision's hold slack at sign-off fell from +6.4 to +1.8 ps.
-- **Hold buffers.** 8,207 (base) and 7,400 (final) against the aim of 2,500.
+- **Final revision's output view.** The final revision's recorded route was
+  made without the global route stage's output buffer step, so its fast
+  Liberty view reads `out_valid[0]` 5.2 ps early against the view check's
+  5 ps tolerance: its output buffer stands about 84 um from its pin and the
+  Liberty view has no wire after the last cell (runs/own_checks.rst,
+  section 5). The base's third route, made with the step, passes all 8
+  steps. A route of the final revision with the base's global route
+  settings (about 3 h 30 min with its finish stage and sign-off) has not
+  been made.
+- **Hold buffers.** 8,228 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Hand-off views.** The views of both layouts read back in 7 of 8 steps.
-  The fast Liberty views fail on one arc, `out_valid[0]`, 5.6 ps (base) and
-  5.2 ps (final) early against the check's 5 ps tolerance, because its output
-  buffer stands about 84 um from its pin and the Liberty view has no wire
-  after the last cell. The routing ECO (`PAU_ECO=1`) moves such buffers to
-  their pins, and the global route stage now can (`PAU_GRT_OUTPUT_BUFFER_UM`),
-  but both recorded routes were made without it, so the step is off until a
-  revision is routed again (runs/own_checks.rst, section 5; runs/closure.rst,
-  section 16).
-- **Reproduction and release.** `make signoff` from a clean clone of commit
-  9beaac0 rebuilt both revisions in two parts, since it takes longer than the
-  part of a working session that is left for it (runs/release.rst): the
-  build took 4 h 47 min of wall time and the sign-off steps 47 min, each
+- **Reproduction.** `make signoff` from a clean clone of commit 9beaac0
+  (release 1.0) rebuilt both revisions in two parts, since it takes longer
+  than the part of a working session that is left for it (runs/release.rst):
+  the build took 4 h 47 min of wall time and the sign-off steps 47 min, each
   detailed route ran alone (1 h 45 min and 1 h 30 min on 14 threads, up to
-  33.6 GB), and every sign-off figure equals the recorded runs'. Its
-  `make signoff` failed on the open items above (check-skew and
-  check-views on both revisions) and on the base revision's sign-off step,
-  which the out-of-memory killer ended while other runs started by hand
-  shared the machine; that step was run again by hand and read SIGNOFF
-  OPEN, as recorded. `signoff run --release` passes on the final revision
-  and fails on the base revision's slew row alone.
+  33.6 GB), and every sign-off figure equals the recorded runs'. It has not
+  been run on the recordings since. The final revision's recorded layout
+  was made by the finish stage on four threads in a scratch folder (the
+  Makefile runs it on 14; the release run had shown the same figures from
+  either count for the stage without the register spread step). The base's
+  third route ran each stage on the Makefile's thread count (global route
+  4, detailed route and finish 14); its global route stage ran before the
+  output buffer move became one shared procedure at commit 741fa9f, and
+  the stage run again at that commit gave the same database written as DEF,
+  route guides and SDC, but a database file with another checksum, so a
+  clean build is expected, not shown, to give the recorded layout.
 - **Final drop.** runs/final_drop.rst compares both revisions on release
   1.0's layouts (runs vt-base-54125c9 and vt-final-54125c9); it was not made
-  again on the layouts recorded with the register spread step.
-- **Recording after release 1.0.** The layouts recorded with the register
-  spread step were made by the finish stage on four threads in a scratch
-  folder (the Makefile runs it on 14; the release run had shown the same
-  figures from either count for the stage without the step), and
-  `make signoff` from a clean clone has not been run on this recording.
+  again on the recorded layouts. The integration notes' port slack, clock,
+  drop and view figures were made again on the recorded layouts.
 
 ## Verification
 
