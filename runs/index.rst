@@ -89,6 +89,7 @@ without the 16 SRAMs (11,235.8 um2).
    route3-base-741fa9f   base      det. route   .       .        .          .         0       .           closure.rst
    route3-base-741fa9f   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
    release-route3-base   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
+   grt-final-trial       final     global rt.   +30.3   0        .          0         .       .           closure.rst
    ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -181,7 +182,8 @@ SDC equal the trial's (section 17; its slack was not read). The
 ``route3-base-741fa9f`` rows are the trial's database routed and finished,
 and the layout recorded by ``signoff run --record``, SIGNOFF PASS (section
 17); ``release-route3-base`` is ``signoff run --release`` on it, SIGNOFF
-PASS.
+PASS. ``grt-final-trial`` is the final revision's global route stage with
+the base's settings, not routed (section 18).
 
 The records are listed below.
 

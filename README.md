@@ -143,7 +143,8 @@ on the same layouts.
   section 5). The base's third route, made with the step, passes all 8
   steps. A route of the final revision with the base's global route
   settings (about 3 h 30 min with its finish stage and sign-off) has not
-  been made.
+  been made; its global route stage alone read setup +30.3 ps with no
+  overflow (runs/closure.rst, section 18).
 - **Hold buffers.** 8,228 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
