@@ -29,7 +29,6 @@
 #   make signoff            both revisions to GDS, both sign-off runs and every own check
 #   make test               sign-off lock, design, bench, mutants, coverage, then ci-flow and check-floorplan
 #   make model              protocol models
-#   make eco-resume         the routing ECO (PAU_ECO=1) again from its routed database, REV=base|final
 #   make clean-STAGE        remove one stage and what follows (synth, floorplan, place, ...)
 #
 #   REV=base|final, NUM_CORES=8 (global route: GRT_CORES=4, route: ROUTE_CORES=14, finish: FINISH_CORES=14), ODB=... for the checks
@@ -61,7 +60,7 @@ ifeq ($(filter $(REV),base final),)
 $(error REV must be base or final)
 endif
 
-.PHONY: synth floorplan place-global place cts grt route finish eco-resume final-rtl ci-flow \
+.PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
         views signoff check-flow early check-floorplan check-utilization outline unit-sizes pin-table check-slvt check-scan check-reset check-pins count-hold \
         check-gating check-skew layout-image test model views-write port-slack
 
@@ -105,21 +104,12 @@ ROUTE_CORES ?= 14
 route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-# The finish stage's ECO is by default the threshold-voltage one
-# (PAU_ECO=vt), which draws no wire. PAU_ECO=1 routes the whole design
-# again; a detailed route takes about 30 GB whatever its thread count, so one
-# router runs at a time, and this one takes 14 of the machine's 15 cores.
+# The finish stage's ECO changes threshold-voltage twins only (PAU_ECO=vt)
+# and draws no wire; it takes about 5 GB and four cores on average.
 FINISH_CORES ?= 14
 
 finish: route
 	$(ORFS) NUM_CORES=$(FINISH_CORES) finish
-
-# The finish stage's ECO again from its routed database, when the stage
-# stopped after its detailed routing (flow/eco_finish.tcl onwards).
-eco-resume:
-	@test -f $(RESULTS)/eco/eco_routed.odb || { echo "eco-resume: $(RESULTS)/eco/eco_routed.odb is missing" >&2; exit 1; }
-	cp $(RESULTS)/eco/eco_routed.odb $(RESULTS)/6_1_fill.odb
-	$(ORFS) NUM_CORES=$(FINISH_CORES) PAU_ECO=resume do-6_report do-gds
 
 clean-%:
 	$(ORFS) clean_$*
@@ -310,12 +300,12 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory REV=final check-views"
 
 # Both revisions are taken to global route side by side. Detailed routing
-# takes about 30 GB, and the finish stage's ECO with PAU_ECO=1 routes the
-# whole design again, so every step that may route runs alone: the base
-# revision's route, the final revision's route, then each finish stage. The base
-# revision's views, which need no router, are written while the final
-# revision is finished. Stages that are already built are kept, so a run
-# that is stopped goes on from the last stage that it completed.
+# takes about 34 GB and 12 of the 15 cores, so one router runs at a time: the
+# base revision's route, then the final revision's. The finish stage draws no
+# wire (about 5 GB), so the base revision is finished and its views written
+# while the final revision is routed. Stages that are already built are
+# kept, so a run that is stopped goes on from the last stage that it
+# completed.
 signoff:
 	@mkdir -p build; pids=""; \
 	for rev in base final; do \
@@ -324,10 +314,8 @@ signoff:
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 20 build/signoff_grt_*.log >&2; exit 1; fi
 	$(MAKE) --no-print-directory REV=base route
-	$(MAKE) --no-print-directory REV=final route
-	$(MAKE) --no-print-directory REV=base finish
 	@$(MAKE) --no-print-directory REV=base views > build/signoff_views_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory REV=final finish || { wait $$base; exit 1; }; \
+	$(MAKE) --no-print-directory REV=final route || { wait $$base; exit 1; }; \
 	wait $$base || { tail -n 20 build/signoff_views_base.log >&2; exit 1; }
 	$(MAKE) --no-print-directory REV=final views
 	@failed=0; \

@@ -116,25 +116,39 @@ export MAX_ROUTING_LAYER = M7
 # repair (reasons in the hooks).
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/grt_stage.tcl
 
-# The stage's repair counts a pin over the slew or capacitance limit from 30 %
-# under it, and a flip-flop more than 70 um from its clock driver gets a
-# buffer of its own (hooks/grt_stage.tcl). On the placed revisions that
+# The stage's repair counts a pin over the capacitance limit from 20 % under
+# it (the slew margin follows below), and a flip-flop more than 70 um from
+# its clock driver gets a buffer of its own (hooks/grt_stage.tcl). On the
+# placed revisions that
 # distance picks the three clock pins that read 60 to 86 ps of slew at the
 # slow corner on the routed layouts (the base's reset synchronizer, 94 um;
 # the final revision's bank_parent[240], 74 um, and winner_credit[15],
 # 96 um), and none of the next ones, at 66 um and less, that read under
 # 60 ps there.
-export PAU_GRT_SLEW_MARGIN   = 30
 export PAU_GRT_CAP_MARGIN    = 20
 export PAU_GRT_CLOCK_SINK_UM = 70
 
-# A fanout limit for the stage's repair, and the distance over which an
-# output buffer is moved to its pin (hooks/grt_stage.tcl); zero leaves both
-# off. The final revision's recorded route was made with both off; the base
-# revision sets both, with a larger slew margin, for its third route
-# (base.mk; runs/closure.rst, sections 16 and 17).
-export PAU_GRT_MAX_FANOUT       = 0
-export PAU_GRT_OUTPUT_BUFFER_UM = 0
+# A fanout limit for the stage's repair, a larger slew margin and the
+# distance over which an output buffer is moved to its pin
+# (hooks/grt_stage.tcl), the same for both revisions:
+#   - fanout 32: on the base revision's second route, made without a limit,
+#     three of the four nets with pins over the 320 ps slew limit at SS had
+#     54 to 59 loads and read more than twice their global route estimate on
+#     the extracted wires, which no slew margin reaches (runs/closure.rst,
+#     section 16);
+#   - slew margin 45 %: with the 30 % margin above, that route had 33 pins
+#     over the slew limit at SS; with 45 % and the fanout limit, the base's
+#     third route had none (run route3-base-741fa9f, section 17);
+#   - output buffers beyond 20 um: out_valid[0]'s buffer stood 84 um from
+#     its pin on both second routes, and the fast Liberty view read its
+#     clock-to-output arc 5.6 ps (base) and 5.2 ps (final) early, against the
+#     view check's 5 ps; the base's third route moved it and passed.
+# The final revision's stage with these values read setup +30.3 ps on its
+# own wire estimate with no overflow, against +30.2 ps with the shared
+# values of its second route (run grt-final-trial).
+export PAU_GRT_SLEW_MARGIN      = 45
+export PAU_GRT_MAX_FANOUT       = 32
+export PAU_GRT_OUTPUT_BUFFER_UM = 20
 
 # Sign-off's slew misses were on long nets drawn on the resistive lower
 # layers (M2 and M3 have two to four times the resistance of M6 and M7 per
@@ -153,10 +167,8 @@ export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/hooks/pre_detail_route.tcl
 # Timing ECO with extracted parasitics, ahead of the final database and GDS
 # (hooks/pre_final_report.tcl). PAU_ECO selects it:
 #   vt      threshold-voltage twins only, every cell and wire kept
-#           (eco_vt.tcl; runs/closure.rst, section 10), the default;
-#   1       buffers and sizing, then the whole design routed again
-#           (runs/closure.rst, section 9), which did not converge;
-#   resume  the tail of the latter from its routed database (make eco-resume);
+#           (eco_vt.tcl; runs/closure.rst, section 10), the default and the
+#           one that both recorded layouts were finished with;
 #   0       none.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/pre_final_report.tcl
 export PAU_ECO              ?= vt
@@ -188,33 +200,3 @@ export PAU_VT_CLOCK_SLEW_LIMIT ?= 60
 export PAU_VT_SKEW           ?= 1
 export PAU_VT_SKEW_TARGET    ?= 45
 export PAU_VT_SKEW_LIMIT     ?= 48
-
-# Slew buffers ahead of the threshold-voltage ECO (PAU_ECO=vt, PAU_ECO_SLEW=1,
-# flow/eco_slew.tcl): on a net with an input pin over the specification's
-# 320 ps at the slow corner, the loads over 85 % of it get a BUFx4f for each
-# group of at most 12, and the changed nets are routed again (PAU_SLEW_ROUTE:
-# held, among the other wires held as special wiring in a scratch session,
-# flow/eco_held_route.tcl; all, the whole design; changed, which this
-# OpenROAD build's router does not honour). Where no pin is over the limit
-# nothing changes. The share takes in the loads just under the limit on the
-# same wire, which the new route could take over it. The group size keeps
-# each new net short; it is a choice for the four nets of the base revision's
-# second route, not a measured optimum. In the held mode, each scratch
-# session runs PAU_SLEW_DRT_ARGS router passes, and the held signal nets
-# that its violations touch (PAU_SLEW_RELEASE_HALO, in um round each) are
-# routed again in the next session, PAU_SLEW_ATTEMPTS sessions at most: 17
-# passes, because the router's count levelled off by the sixteenth and rose
-# at the last pass whatever their number; no halo, because releasing more
-# nets made the sessions worse. The step is off by default: on the base revision the
-# changed mode's router stopped on DRT-1231, the whole design's new wires put
-# 54 other pins over the limit, and the held mode's router did not converge
-# round the new buffers in the crossbar's band (runs/closure.rst, sections 13
-# and 14); the recorded layouts were finished without it.
-export PAU_ECO_SLEW          ?= 0
-export PAU_SLEW_ROUTE        ?= held
-export PAU_SLEW_DRT_ARGS     ?= -droute_end_iter 17
-export PAU_SLEW_RELEASE_HALO ?= 0
-export PAU_SLEW_ATTEMPTS     ?= 10
-export PAU_SLEW_LIMIT         = 320
-export PAU_SLEW_LOAD_SHARE    = 0.85
-export PAU_SLEW_GROUP         = 12

@@ -85,3 +85,9 @@ min = 5.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline frozen with the RTL and pins: die of 268.974 x 148.230 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 39870.1

@@ -88,9 +88,49 @@ puts "grt_stage: [llength $far_sinks] clock sink buffers inserted"
 # output buffer more than the given distance from its pin is moved beside
 # it before the wires are drawn, and legalization below finds its row. Zero
 # leaves the buffers where placement put them.
+
+# Moves each output port's buffer that stands more than limit_um from its
+# pin to beside it, inside the core, and returns how many it moved; the
+# caller legalizes. Each move is reported with the given prefix.
+proc pau_move_output_buffers {block limit_um prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set far_limit [expr {$limit_um * $dbu}]
+    set moved_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $drivers] != 1} continue
+        set inst [[lindex $drivers 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set pin  [$bterm getBBox]
+        set cell [$inst getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set distance [expr {abs($px - ([$cell xMin] + [$cell xMax]) / 2) + abs($py - ([$cell yMin] + [$cell yMax]) / 2)}]
+        if {$distance <= $far_limit} continue
+        set width  [expr {[$cell xMax] - [$cell xMin]}]
+        set height [expr {[$cell yMax] - [$cell yMin]}]
+        set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $inst setLocation $x $y
+        puts [format "%s: output buffer %s of %s moved %.1f um to its pin" $prefix \
+                  [$inst getName] [$bterm getName] [expr {double($distance) / $dbu}]]
+        incr moved_buffers
+    }
+    puts "$prefix: $moved_buffers output buffers moved"
+    return $moved_buffers
+}
+
 set moved_buffers 0
 if {$::env(PAU_GRT_OUTPUT_BUFFER_UM) > 0} {
-    source $::env(PAU_FLOW)/eco_route.tcl
     set moved_buffers [pau_move_output_buffers $block $::env(PAU_GRT_OUTPUT_BUFFER_UM) grt_stage]
 }
 if {[llength $far_sinks] > 0 || $moved_buffers > 0} {

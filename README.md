@@ -65,29 +65,18 @@ kept whole, buffered scan ports, a balanced clock tree and chains ordered by
 clock branch. The outline was then derived again from the gated netlist and
 frozen (runs/clock_gating.rst).
 
-In the frozen outline both revisions are routed from a global route stage
-that repairs with a slew margin (30 % shared, 45 % on the base), gives the
-flip-flops far from their clock driver a buffer of their own, times the
-ports from sign-off's reference register and weighs resistance when it
-assigns layers (runs/closure.rst sections 11, 13 and 17), to no router
-violation, with the same pins and outline (`make check-pins` and sign-off's
-frozen check pass). The finish stage ends with a threshold-voltage ECO
-(`PAU_ECO=vt`, flow/eco_vt.tcl) and its register spread step
-(`PAU_VT_SKEW=1`): on the extracted wires it gives cells their LVT, SLVT or
-RVT twin, which share one abstract in the kit, so no cell moves and no wire
-is drawn again (runs/closure.rst, sections 10, 12 and 15).
-
-The base revision's slew missed six attempts before its third route: the
-routing ECO of runs/closure.rst section 9 (`PAU_ECO=1`, which buffers and
-then routes the whole design again, and did not converge), the global route
-stage's 30 % margin on the second route, and a slew ECO on the routed
-database (flow/eco_slew.tcl, `PAU_ECO_SLEW=1`, off by default) with the
-other wires kept by the router (stopped on DRT-1231), with the whole design
-routed again (54 other pins over the limit) and with the other wires held
-as special wiring (did not converge) (sections 13 and 14). The sixth, the
-global route stage that the third route came from, was first read as 38 ps
-short of setup and left unrouted; that figure was a misread row of the
-timing repair's table, and the stage had ended at +30.1 ps (section 16).
+In the frozen outline both revisions are routed from one global route stage
+(flow/config.mk): it splits nets of more than 32 loads, repairs with a 45 %
+slew margin, moves output buffers beside their pins, gives the flip-flops far
+from their clock driver a buffer of their own, times the ports from
+sign-off's reference register and weighs resistance when it assigns layers
+(runs/closure.rst sections 11, 13, 17 and 19). The finish stage ends with a
+threshold-voltage ECO (`PAU_ECO=vt`, flow/eco_vt.tcl) and its register
+spread step (`PAU_VT_SKEW=1`): on the extracted wires it gives cells their
+LVT, SLVT or RVT twin, which share one abstract in the kit, so no cell moves
+and no wire is drawn again (runs/closure.rst, sections 10, 12 and 15). The
+earlier ECOs that drew wires again were taken out of the flow after commit
+f1346fe (runs/closure.rst, sections 9, 13, 14 and 19).
 
 The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
 a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
