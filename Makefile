@@ -21,6 +21,8 @@
 #   make check-skew         clock arrival and skew by group, mode and corner (ODB=..., SPEF=...)
 #   make port-slack         worst setup and hold slack of each port group by mode and corner (ODB=..., SPEF=...)
 #   make layout-image       PNG of a database (ODB=..., PNG=...)
+#   make grt-slack          setup and hold of a global route database on its own estimate (ODB=..., SDC=...)
+#   make eco-summary        the finish stage's ECO: slack before and after, cell changes by kind, REV=base|final
 #   make views              hand-off views: GDS, LEF, DEF, Liberty by corner, netlist, SPEF, SDC
 #   make views-write        the same views of the finished layout as it stands, no stage rebuilt
 #   make check-views        read-back checks of the hand-off views, REV=base|final
@@ -62,7 +64,7 @@ endif
 
 .PHONY: synth floorplan place-global place cts grt route finish final-rtl ci-flow \
         views signoff check-flow early check-floorplan check-utilization outline unit-sizes pin-table check-slvt check-scan check-reset check-pins count-hold \
-        check-gating check-skew layout-image test model views-write port-slack
+        check-gating check-skew layout-image test model views-write port-slack grt-slack eco-summary
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -245,6 +247,19 @@ port-slack:
 	    done; \
 	done; \
 	exit $$failed
+
+# Slack of a global route database on the stage's own wire estimate, with
+# the SDC that the stage wrote (ODB=..., SDC=...).
+grt-slack:
+	@test -n "$(ODB)" -a -n "$(SDC)" || { echo "grt-slack: give ODB= and SDC=" >&2; exit 1; }
+	ODB_FILE=$(abspath $(ODB)) GRT_SDC_FILE=$(abspath $(SDC)) $(call RUN,scripts/grt_slack.tcl,grt_slack)
+
+# The finish stage's ECO from its log and change list.
+ECO_LOG     ?= $(WORK)/logs/asap7/pau/$(REV)/6_report.log
+ECO_CHANGES ?= $(RESULTS)/eco/vt_changes.txt
+
+eco-summary:
+	python3 scripts/eco_summary.py --log $(ECO_LOG) --changes $(ECO_CHANGES)
 
 check-skew:
 	@failed=0; \

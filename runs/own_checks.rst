@@ -453,3 +453,34 @@ Each run exited with status 1 and wrote no table. The last case left 6,034
 SPEF warnings in the loop session, so the generator now also fails on any
 such warning. Run again on that folder, it stops with "loop session (final)
 left 6034 parasitics unread".
+
+7. Global route slack and ECO summary
+=====================================
+
+``make grt-slack`` (``scripts/grt_slack.tcl``) reads a global route
+database with the SDC that the stage wrote and reports setup, TNS and hold
+at the slow corner on the stage's own wire estimate. ``make eco-summary``
+(``scripts/eco_summary.py``) reads the finish stage's log and the ECO's
+change list and reports slack before and after the ECO and the changed
+cells by threshold-voltage step and by kind. Run on the inputs below on
+2026-12-28 (commit after d243b12); the good inputs are the final
+revision's stage of run ``grt-final-trial`` and the base revision's finish
+stage of run ``route3-base-741fa9f``.
+
+.. table:: Global route slack and ECO summary on good and bad inputs
+
+   ===============  ==================================================  ==========================================
+   Check            Input                                               Result
+   ===============  ==================================================  ==========================================
+   ``grt-slack``    ``5_1_grt.odb`` with ``5_1_grt.sdc``                setup 30.3 ps, TNS 0.0 ps, hold 26.1 ps
+   ``grt-slack``    ``4_cts.odb``, which has no route guides            fails, EST-0005
+   ``grt-slack``    an SDC file that does not exist                     fails, GRT_SDC_FILE is missing
+   ``grt-slack``    an SDC with no clock                                fails, no clock
+   ``eco-summary``  ``6_report.log`` and ``eco/vt_changes.txt``         720 cells changed, setup -66.66 to
+                                                                        5.38 ps on the stage's own view
+   ``eco-summary``  a log file that does not exist                      fails, no such file
+   ``eco-summary``  log without its ``eco_vt: after:`` line             fails, no parsed line
+   ``eco-summary``  change list without its last line                   fails, 719 changes against the log's 720
+   ``eco-summary``  ``worst slack min n/a`` in the log                  fails, unparsed line
+   ``eco-summary``  a change to an unknown flavour (``_XL``)            fails, unknown master
+   ===============  ==================================================  ==========================================
