@@ -75,6 +75,12 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     puts $file "layer $layer [$tech_layer getDirection] [$tech_layer getPitch]"
 }
+# Macro outlines, drawn on the map
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts $file "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
 close $file
 
 # ---------------------------------------------------------------------------

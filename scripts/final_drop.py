@@ -436,7 +436,9 @@ def write_table(path, figures, maps):
 
     for revision in REVISIONS:
         parts += [".. figure:: %s" % maps[revision], "",
-                  "   Global-route usage of the %s revision (blue below 50 %%, red at 100 %%)." % revision, ""]
+                  "   Global-route usage of the %s revision: the fuller direction's usage of its nominal "
+                  "tracks in tiles of four gcells (2.28 um), blockages not subtracted, on the scale below the "
+                  "map; macros outlined in white, axes in um." % revision, ""]
 
     parts.append(paragraph("Utilization at start is that of the scan-inserted netlist at floorplan. After routing it "
                            "counts every placed cell, buffers included, and the macros over the core."))
