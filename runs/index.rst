@@ -183,7 +183,7 @@ SDC equal the trial's (section 17; its slack was not read). The
 and the layout recorded by ``signoff run --record``, SIGNOFF PASS (section
 17); ``release-route3-base`` is ``signoff run --release`` on it, SIGNOFF
 PASS. ``grt-final-trial`` is the final revision's global route stage with
-the base's settings, not routed (section 18).
+the base's settings, not routed (section 20).
 
 The records are listed below.
 

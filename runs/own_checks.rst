@@ -63,7 +63,7 @@ The slew ECO and its routing among held wires, with the two checks below,
 were removed from the flow after commit f1346fe, the last that holds
 ``flow/eco_slew.tcl``, ``flow/eco_held_route.tcl`` and
 ``tests/own_checks/wire_replay_bad.tcl``; neither recorded layout was made
-with them (closure.rst, section 19). What follows is their record.
+with them (closure.rst, section 18). What follows is their record.
 
 The slew ECO's routing among held wires (``flow/eco_slew.tcl``,
 ``PAU_SLEW_ROUTE=held``) had two checks of its own. Each wire that the

@@ -13,90 +13,41 @@ block is built flat in ASAP7 for 900 MHz at the slow corner, in two revisions
 that share one outline and one pin list: `base`, and `final`, which adds an
 atomic-min mode by the patch `eco/pau_final.patch`.
 
-![Routed base revision, third route](runs/pau_base_routed_third.png)
+<img src="runs/pau_base_routed_third.png" width="480" alt="Routed base revision">
 
-The base revision routed a third time in the frozen outline (cells and
-macros, run route3-base-741fa9f, the layout that is signed off): the macros
-in two rows of mirrored pairs, the logic in the band between them, ingress
-on the west edge, egress on the east edge.
-
-![Final revision, second route](runs/pau_final_routed_second.png)
-
-The final revision routed a second time (cells and macros, run
-route-2bc17f7), the layout that is signed off (run skew-final-49771e8).
+The base revision's recorded layout (run route3-base-741fa9f): the macros in
+two rows of mirrored pairs, the logic in the band between them, ingress on
+the west edge, egress on the east edge. The RTL, the outline (a die of
+268.974 x 148.230 um, 39,870 um2) and the pins are frozen at commit 0c6dc40.
 
 ## Status
 
-**Both revisions are signed off** on the recorded layouts: `signoff run`
-gives SIGNOFF PASS for `signoff/pau.toml` (run route3-base-741fa9f) and
-for `signoff/pau_final.toml` (run skew-final-49771e8), and
-`signoff/pending` is empty.
+- **Release 1.0** is commit 9beaac0, built by `make signoff` from a clean
+  clone (runs/release.rst): final revision SIGNOFF PASS, base revision
+  SIGNOFF OPEN on 33 pins over the slew limit at the slow corner.
+- **Release 1.1** is being built: `make signoff` from a clean clone of
+  commit d243b12, in which both revisions are built by one flow (the global
+  route settings that gave the base revision its first SIGNOFF PASS are now
+  shared, and the ECOs that drew wires again are gone; runs/closure.rst,
+  section 18). It runs in parts across working sessions, as release 1.0 did;
+  its figures will replace those below when it ends.
+- **Recorded layouts** (runs/signoff.csv): both revisions give SIGNOFF PASS,
+  `signoff/pending` is empty. Base: run route3-base-741fa9f, the base's third
+  route, also passing `signoff run --release`. Final: run skew-final-49771e8,
+  the final revision's second route, made before the global route settings
+  were shared. Neither was built from a clean clone.
 
-- **Base revision: SIGNOFF PASS** (`signoff run signoff/pau.toml --record`,
-  28 checks passed, run route3-base-741fa9f): setup +5.4 ps, hold +3.9 ps,
-  no pin over its slew, capacitance or fanout limit at any corner in either
-  mode (worst slew 296 ps at SS against 320 ps), clock slew 29.5 ps at TT.
-  It is the base's third route (runs/closure.rst, section 17), from a global
-  route stage that splits every net of more than 32 loads, repairs slew
-  with a 45 % margin and moves each output buffer that stands more than
-  20 um from its pin beside it (`flow/base.mk`).
-  `signoff run signoff/pau.toml --release` passes on it too (29 checks
-  passed).
-- **Final revision: SIGNOFF PASS** (`signoff run signoff/pau_final.toml`,
-  29 checks passed, run skew-final-49771e8): setup +9.5 ps, hold +1.8 ps, no
-  slew pin and no clock pin over its limit. It is the final revision's
-  second route, made with the shared global route settings.
-
-**Release 1.0 is commit 9beaac0.** `make signoff` rebuilt both revisions from
-a clean clone of it, with an empty build folder, to the same layouts and
-sign-off figures as its recorded runs (runs/release.rst). In release 1.0 the
-final revision is signed off (SIGNOFF PASS, and the release bars of
-`signoff run --release` pass) and the base revision is not (SIGNOFF OPEN, 33
-pins over the slew limit at the slow corner, the miss that the base's third
-route removed). The recordings since (the register spread step, runs/closure.rst
-section 16, and the base's third route, section 17) were not built from a
-clean clone.
-
-How the layouts came to be: the first pass routed both revisions to GDS in a
-first outline and ran `signoff run` on them (runs/route.rst). Its misses and
-the missing clock gating outside the banks led to netlist changes: clock
-gating throughout, register copies in the crossbar, the reset synchronizers
-kept whole, buffered scan ports, a balanced clock tree and chains ordered by
-clock branch. The outline was then derived again from the gated netlist and
-frozen (runs/clock_gating.rst).
-
-In the frozen outline both revisions are routed from one global route stage
-(flow/config.mk): it splits nets of more than 32 loads, repairs with a 45 %
-slew margin, moves output buffers beside their pins, gives the flip-flops far
-from their clock driver a buffer of their own, times the ports from
-sign-off's reference register and weighs resistance when it assigns layers
-(runs/closure.rst sections 11, 13, 17 and 19). The finish stage ends with a
-threshold-voltage ECO (`PAU_ECO=vt`, flow/eco_vt.tcl) and its register
-spread step (`PAU_VT_SKEW=1`): on the extracted wires it gives cells their
-LVT, SLVT or RVT twin, which share one abstract in the kit, so no cell moves
-and no wire is drawn again (runs/closure.rst, sections 10, 12 and 15). The
-earlier ECOs that drew wires again were taken out of the flow after commit
-f1346fe (runs/closure.rst, sections 9, 13, 14 and 19).
-
-The RTL, the outline and the pins are frozen at commit 0c6dc40. The outline is
-a core of 264.654 x 143.910 um in a die of 268.974 x 148.230 um (39,870 um2),
-sized so that the base scan-inserted netlist starts at 51.5% (Chudleigh-PAU
-design plan, sections 6.2, 6.4 and 11.1). It replaced a first outline that had
-been sized on a netlist without clock gating outside the banks. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test, and
-the outline and pins never change.
+How the layouts came to be is summarized in runs/closure.rst, section 19;
+runs/index.rst lists every run.
 
 ## Targets and results
 
 Each figure names the run that made it. "Base" is the layout of run
-route3-base-741fa9f: the base revision's third route (global route stage of
-commit 741fa9f with the settings of `flow/base.mk`, detailed route on 14
-threads), finished with the threshold-voltage ECO and its register spread
-step. "Final" is the layout of run skew-final-49771e8: the final revision's
-second route (run route-2bc17f7), finished with the same ECO at commit
-49771e8. Sign-off figures are from `signoff run --record` on them
-(runs/signoff.csv, runs/closure.rst sections 16 and 17); own checks were run
-on the same layouts.
+route3-base-741fa9f and "Final" that of run skew-final-49771e8, each
+finished with the threshold-voltage ECO and its register spread step.
+Sign-off figures are from `signoff run --record` on them (runs/signoff.csv,
+runs/closure.rst sections 16 and 17); own checks were run on the same
+layouts.
 
 | Target (specification) | Limit | Base | Final | Run |
 |---|---|---|---|---|
@@ -124,40 +75,19 @@ on the same layouts.
 
 ## What is open
 
+- **Release 1.1 build.** Not yet ended; see Status.
 - **Final revision's output view.** The final revision's recorded route was
-  made without the global route stage's output buffer step, so its fast
+  made without the global route stage's output buffer move, so its fast
   Liberty view reads `out_valid[0]` 5.2 ps early against the view check's
-  5 ps tolerance: its output buffer stands about 84 um from its pin and the
-  Liberty view has no wire after the last cell (runs/own_checks.rst,
-  section 5). The base's third route, made with the step, passes all 8
-  steps. A route of the final revision with the base's global route
-  settings (about 3 h 30 min with its finish stage and sign-off) has not
-  been made; its global route stage alone read setup +30.3 ps with no
-  overflow (runs/closure.rst, section 18).
+  5 ps tolerance (runs/own_checks.rst, section 5). The shared settings move
+  that buffer; the release 1.1 build routes the final revision with them.
 - **Hold buffers.** 8,228 (base) and 7,400 (final) against the aim of 2,500.
   Most sit on transfers without logic between registers on branches that part
   near the root, where the 5 % derates on about 280 ps of uncommon clock path
   at the fast corner take about 28 ps (runs/clock_gating.rst).
-- **Reproduction.** `make signoff` from a clean clone of commit 9beaac0
-  (release 1.0) rebuilt both revisions in two parts, since it takes longer
-  than the part of a working session that is left for it (runs/release.rst):
-  the build took 4 h 47 min of wall time and the sign-off steps 47 min, each
-  detailed route ran alone (1 h 45 min and 1 h 30 min on 14 threads, up to
-  33.6 GB), and every sign-off figure equals the recorded runs'. It has not
-  been run on the recordings since. The final revision's recorded layout
-  was made by the finish stage on four threads in a scratch folder (the
-  Makefile runs it on 14; the release run had shown the same figures from
-  either count for the stage without the register spread step). The base's
-  third route ran each stage on the Makefile's thread count (global route
-  4, detailed route and finish 14); its global route stage ran before the
-  output buffer move became one shared procedure at commit 741fa9f, and
-  the stage run again at that commit gave the same database written as DEF,
-  route guides and SDC, but a database file with another checksum, so a
-  clean build is expected, not shown, to give the recorded layout.
 - **Final drop.** runs/final_drop.rst compares both revisions on release
-  1.0's layouts (runs vt-base-54125c9 and vt-final-54125c9); it was not made
-  again on the recorded layouts. The integration notes' port slack, clock,
-  drop and view figures were made again on the recorded layouts.
+  1.0's layouts (runs vt-base-54125c9 and vt-final-54125c9); it will be made
+  again on the release 1.1 layouts.
 
 ## Verification
 
@@ -252,11 +182,16 @@ It runs `signoff run signoff/pau.toml --only lock,design,bench,mutants,coverage`
 base revision's flow through global placement with the flow's own checks,
 early sign-off on the placed database, and the floorplan check.
 
+## Build
+
 `make signoff` builds both revisions to GDS and the hand-off views, then runs
 both sign-off configurations and every own check, and fails if any fails. It
 takes both revisions to global route side by side (global route on four
-threads), then routes them one after the other on 14 threads, since a
-routing run takes about 33 GB, then finishes them one after the other, the
-base revision's views being written while the final revision is finished.
-A run that is stopped goes on from the last stage that it completed.
-Other targets are listed in the Makefile's banner.
+threads), routes the base revision on 14 threads, then routes the final
+revision while the base revision is finished and its views written (a
+routing run takes about 34 GB, so one runs at a time), and then finishes the
+final revision. A run that is stopped goes on from the last stage that it
+completed. Release 1.0's run took 4 h 47 min to build and 47 min of sign-off
+steps (runs/release.rst); the global route stage has taken about 1 h 20 min
+a revision since its settings changed. Other targets are listed in the
+Makefile's banner.
