@@ -483,4 +483,14 @@ stage of run ``route3-base-741fa9f``.
    ``eco-summary``  change list without its last line                   fails, 719 changes against the log's 720
    ``eco-summary``  ``worst slack min n/a`` in the log                  fails, unparsed line
    ``eco-summary``  a change to an unknown flavour (``_XL``)            fails, unknown master
+   stage times      the base revision's step logs                       eight stages, detailed routing 1 h 58 min,
+                                                                        33.9 GB
+   stage times      a folder that does not exist                        fails, no such file
+   stage times      ``4_1_cts.log`` without its ``Elapsed time`` line   fails, no line
+   stage times      peak memory written in MB in ``5_1_grt.log``        fails, unparsed line
+   stage times      ``5_2_route.log`` removed                           fails, no logs for detailed routing
    ===============  ==================================================  ==========================================
+
+Stage times is ``scripts/stage_times.py``, which sums each stage's wall time
+and takes its largest peak memory from the flow's step logs, for the
+release record.
