@@ -182,7 +182,11 @@ SDC equal the trial's (section 17; its slack was not read). The
 ``route3-base-741fa9f`` rows are the trial's database routed and finished,
 and the layout recorded by ``signoff run --record``, SIGNOFF PASS (section
 17); ``release-route3-base`` is ``signoff run --release`` on it, SIGNOFF
-PASS. ``grt-final-trial`` is the final revision's global route stage with
+PASS. ``route-final-shared-trial`` is that stage routed and finished, whose
+sign-off run passed every design check and failed only its comparison with
+the recorded final layout (closure.rst, section 18); ``release-1.1-part1``
+is the release 1.1 run's first part, stopped in the base revision's
+detailed route (section 18). ``grt-final-trial`` is the final revision's global route stage with
 the base's settings, not routed (section 20).
 
 The records are listed below.
