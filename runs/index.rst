@@ -14,83 +14,88 @@ without the 16 SRAMs (11,235.8 um2).
 
 .. table:: Runs
 
-   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
-   Run                   Revision  Stage        WNS ps  TNS ps   Hold ps    Overflow  DRC     Area um2    Record
-   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
-   trial-depth4          base      placement    -39.8   -4,382   .          .         .       9,703       trial_synthesis.rst
-   trial-depth2          base      synthesis    .       .        .          .         .       8,664       trial_synthesis.rst
-   placed-c83a408        base      placement    +127.1  0        -7.2       0         .       9,821       placement.rst
-   placed-c83a408        final     placement    +115.2  0        -6.7       0         .       10,520      placement.rst
-   cts-40ded8e           base      clock tree   +60.7   0        +14.6      .         .       11,103      clock_tree.rst
-   grt-40ded8e           base      global rt.   +0.45   0        +14.9      0         .       11,103      clock_tree.rst
-   cts-c6c87b3           final     clock tree   +74.6   0        +14.5      .         .       .           route.rst
-   grt-c6c87b3           final     global rt.   +5.89   0        +12.9      0         .       11,698      route.rst
-   route-c6c87b3         base      sign-off     -75.7   -756     -20.9      .         0       10,939      route.rst
-   eco-trial             base      ECO route    .       .        .          .         .       .           route.rst
-   route-c460aae         final     sign-off     -40.9   -113     +3.1       .         0       11,534      route.rst
-   gate-enable-only      base      synthesis    .       .        .          .         .       .           clock_gating.rst
-   gate-legalized        base      synthesis    .       .        .          .         .       8,380       clock_gating.rst
-   cts-icgx2             base      clock tree   -129.1  .        -145.9     .         .       .           clock_gating.rst
-   cts-unordered         base      clock tree   -57.7   .        -65.5      .         .       .           clock_gating.rst
-   grt-all-endpoints     base      global rt.   +2.6    .        .          0         .       .           clock_gating.rst
-   cts-0c6dc40           base      clock tree   +33.9   .        -4.2       .         .       10,093      clock_gating.rst
-   cts-0c6dc40           final     clock tree   +50.0   .        +9.5       .         .       10,664      clock_gating.rst
-   grt-0c6dc40           base      global rt.   +35.3   .        +15.0      0         .       10,203      clock_gating.rst
-   grt-0c6dc40           final     global rt.   +30.8   .        +15.0      0         .       10,778      clock_gating.rst
-   route-0c6dc40         base      det. route   .       .        .          .         20,479  .           clock_gating.rst
-   density-0.55          base      global rt.   +30.2   .        .          0         .       .           clock_gating.rst
-   grt-f2de5e9           base      global rt.   +30.2   .        +15.0      0         .       .           closure.rst
-   grt-f2de5e9           final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
-   route-f2de5e9         base      det. route   .       .        .          .         30,756  .           closure.rst
-   grt-f913601           base      global rt.   +30.0   .        +15.0      0         .       10,239      closure.rst
-   grt-f913601           final     global rt.   +30.3   .        +15.0      0         .       10,784      closure.rst
-   route-f913601         base      det. route   .       .        .          .         0       .           closure.rst
-   route-f913601         base      sign-off     -48.3   -1,453   -37.1      .         0       .           closure.rst
-   route-f913601         final     det. route   .       .        .          .         0       .           closure.rst
-   eco-dry-a5d883d       base      ECO dry run  +10.8   0        +5.9       .         .       .           closure.rst
-   eco-dry-grt-inc       base      ECO dry run  .       .        .          .         .       .           closure.rst
-   eco-dry-grt-full      base      ECO dry run  +21.2   .        .          0         .       .           closure.rst
-   eco-a5d883d           base      ECO route    .       .        .          .         31,451  .           closure.rst
-   eco-ca3bda9           final     ECO          .       .        .          .         .       .           closure.rst
-   finish-ca3bda9        base      sign-off     -48.3   -1,453   -8.6       .         0       .           closure.rst
-   finish-ca3bda9        final     sign-off     -82.9   -7,489   -6.0       .         0       .           closure.rst
-   drt-4-threads         final     det. route   .       .        .          .         7,470   .           closure.rst
-   eco-no-neighbours     base      ECO route    .       .        .          .         7,778   .           closure.rst
-   eco-cdc5dba           base      ECO          +35.1   0        +10.0      0         .       .           closure.rst
-   eco-cdc5dba           base      ECO route    .       .        .          .         11,023  .           closure.rst
-   eco-397ae4b           final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
-   eco-dry-397ae4b       base      ECO dry run  .       .        .          0         .       .           closure.rst
-   eco-a87a784           final     ECO route    +35.5   0        +10.0      0         24,168  .           closure.rst
-   eco-a87a784-2         final     ECO route    .       .        .          0         0       .           closure.rst
-   eco-7402009           final     sign-off     -168.7  -51,450  -13.8      0         0       .           closure.rst
-   vt-final-a629b1e      final     sign-off     +1.1    0        +0.8       .         .       .           closure.rst
-   grt-2bc17f7           final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
-   grt-2bc17f7           base      global rt.   +31.4   .        +15.0      0         .       .           closure.rst
-   route-2bc17f7         final     det. route   .       .        .          .         0       .           closure.rst
-   vt-base-bb26bac       base      sign-off     +0.5    0        -3.8       .         0       10,239      closure.rst
-   route-2bc17f7         final     sign-off     +2.8    0        +4.0       .         0       10,775      closure.rst
-   vt-final-54125c9      final     sign-off     +5.9    0        +6.4       .         0       10,775      closure.rst
-   route-2bc17f7         base      det. route   .       .        .          .         0       .           closure.rst
-   vt-base-54125c9       base      sign-off     +6.5    0        +3.4       .         0       10,295      closure.rst
-   slew-base-changed     base      ECO route    .       .        .          .         6,414   .           closure.rst
-   slew-base-all         base      ECO route    .       .        .          .         0       .           closure.rst
-   held-base-m2          base      ECO route    .       .        .          .         92      .           closure.rst
-   held-base-named25     base      ECO route    .       .        .          .         5       .           closure.rst
-   held-base-halo        base      ECO route    .       .        .          .         125     .           closure.rst
-   held-base-named17     base      ECO route    .       .        .          .         44      .           closure.rst
-   release-9beaac0       base      sign-off     +6.5    0        +3.4       .         0       10,295      release.rst
-   release-9beaac0       final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
-   skew-base-trial       base      ECO          +6.46   0        -8.17      .         .       .           closure.rst
-   skew-final-trial      final     ECO          +9.52   0        -7.20      .         .       .           closure.rst
-   grt-fanout-trial      base      global rt.   +30.1   .        .          0         .       .           closure.rst
-   skew-final-49771e8    final     sign-off     +9.5    0        +1.8       .         0       10,775      closure.rst
-   skew-base-49771e8     base      sign-off     +6.5    0        +3.0       .         0       10,295      closure.rst
-   grt-repeat-741fa9f    base      global rt.   .       .        .          .         .       .           closure.rst
-   route3-base-741fa9f   base      det. route   .       .        .          .         0       .           closure.rst
-   route3-base-741fa9f   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
-   release-route3-base   base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
-   grt-final-trial       final     global rt.   +30.3   0        .          0         .       .           closure.rst
-   ====================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
+   ========================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
+   Run                       Revision  Stage        WNS ps  TNS ps   Hold ps    Overflow  DRC     Area um2    Record
+   ========================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
+   trial-depth4              base      placement    -39.8   -4,382   .          .         .       9,703       trial_synthesis.rst
+   trial-depth2              base      synthesis    .       .        .          .         .       8,664       trial_synthesis.rst
+   placed-c83a408            base      placement    +127.1  0        -7.2       0         .       9,821       placement.rst
+   placed-c83a408            final     placement    +115.2  0        -6.7       0         .       10,520      placement.rst
+   cts-40ded8e               base      clock tree   +60.7   0        +14.6      .         .       11,103      clock_tree.rst
+   grt-40ded8e               base      global rt.   +0.45   0        +14.9      0         .       11,103      clock_tree.rst
+   cts-c6c87b3               final     clock tree   +74.6   0        +14.5      .         .       .           route.rst
+   grt-c6c87b3               final     global rt.   +5.89   0        +12.9      0         .       11,698      route.rst
+   route-c6c87b3             base      sign-off     -75.7   -756     -20.9      .         0       10,939      route.rst
+   eco-trial                 base      ECO route    .       .        .          .         .       .           route.rst
+   route-c460aae             final     sign-off     -40.9   -113     +3.1       .         0       11,534      route.rst
+   gate-enable-only          base      synthesis    .       .        .          .         .       .           clock_gating.rst
+   gate-legalized            base      synthesis    .       .        .          .         .       8,380       clock_gating.rst
+   cts-icgx2                 base      clock tree   -129.1  .        -145.9     .         .       .           clock_gating.rst
+   cts-unordered             base      clock tree   -57.7   .        -65.5      .         .       .           clock_gating.rst
+   grt-all-endpoints         base      global rt.   +2.6    .        .          0         .       .           clock_gating.rst
+   cts-0c6dc40               base      clock tree   +33.9   .        -4.2       .         .       10,093      clock_gating.rst
+   cts-0c6dc40               final     clock tree   +50.0   .        +9.5       .         .       10,664      clock_gating.rst
+   grt-0c6dc40               base      global rt.   +35.3   .        +15.0      0         .       10,203      clock_gating.rst
+   grt-0c6dc40               final     global rt.   +30.8   .        +15.0      0         .       10,778      clock_gating.rst
+   route-0c6dc40             base      det. route   .       .        .          .         20,479  .           clock_gating.rst
+   density-0.55              base      global rt.   +30.2   .        .          0         .       .           clock_gating.rst
+   grt-f2de5e9               base      global rt.   +30.2   .        +15.0      0         .       .           closure.rst
+   grt-f2de5e9               final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
+   route-f2de5e9             base      det. route   .       .        .          .         30,756  .           closure.rst
+   grt-f913601               base      global rt.   +30.0   .        +15.0      0         .       10,239      closure.rst
+   grt-f913601               final     global rt.   +30.3   .        +15.0      0         .       10,784      closure.rst
+   route-f913601             base      det. route   .       .        .          .         0       .           closure.rst
+   route-f913601             base      sign-off     -48.3   -1,453   -37.1      .         0       .           closure.rst
+   route-f913601             final     det. route   .       .        .          .         0       .           closure.rst
+   eco-dry-a5d883d           base      ECO dry run  +10.8   0        +5.9       .         .       .           closure.rst
+   eco-dry-grt-inc           base      ECO dry run  .       .        .          .         .       .           closure.rst
+   eco-dry-grt-full          base      ECO dry run  +21.2   .        .          0         .       .           closure.rst
+   eco-a5d883d               base      ECO route    .       .        .          .         31,451  .           closure.rst
+   eco-ca3bda9               final     ECO          .       .        .          .         .       .           closure.rst
+   finish-ca3bda9            base      sign-off     -48.3   -1,453   -8.6       .         0       .           closure.rst
+   finish-ca3bda9            final     sign-off     -82.9   -7,489   -6.0       .         0       .           closure.rst
+   drt-4-threads             final     det. route   .       .        .          .         7,470   .           closure.rst
+   eco-no-neighbours         base      ECO route    .       .        .          .         7,778   .           closure.rst
+   eco-cdc5dba               base      ECO          +35.1   0        +10.0      0         .       .           closure.rst
+   eco-cdc5dba               base      ECO route    .       .        .          .         11,023  .           closure.rst
+   eco-397ae4b               final     ECO          +35.5   0        +10.0      0         .       .           closure.rst
+   eco-dry-397ae4b           base      ECO dry run  .       .        .          0         .       .           closure.rst
+   eco-a87a784               final     ECO route    +35.5   0        +10.0      0         24,168  .           closure.rst
+   eco-a87a784-2             final     ECO route    .       .        .          0         0       .           closure.rst
+   eco-7402009               final     sign-off     -168.7  -51,450  -13.8      0         0       .           closure.rst
+   vt-final-a629b1e          final     sign-off     +1.1    0        +0.8       .         .       .           closure.rst
+   grt-2bc17f7               final     global rt.   +30.6   .        +15.0      0         .       .           closure.rst
+   grt-2bc17f7               base      global rt.   +31.4   .        +15.0      0         .       .           closure.rst
+   route-2bc17f7             final     det. route   .       .        .          .         0       .           closure.rst
+   vt-base-bb26bac           base      sign-off     +0.5    0        -3.8       .         0       10,239      closure.rst
+   route-2bc17f7             final     sign-off     +2.8    0        +4.0       .         0       10,775      closure.rst
+   vt-final-54125c9          final     sign-off     +5.9    0        +6.4       .         0       10,775      closure.rst
+   route-2bc17f7             base      det. route   .       .        .          .         0       .           closure.rst
+   vt-base-54125c9           base      sign-off     +6.5    0        +3.4       .         0       10,295      closure.rst
+   slew-base-changed         base      ECO route    .       .        .          .         6,414   .           closure.rst
+   slew-base-all             base      ECO route    .       .        .          .         0       .           closure.rst
+   held-base-m2              base      ECO route    .       .        .          .         92      .           closure.rst
+   held-base-named25         base      ECO route    .       .        .          .         5       .           closure.rst
+   held-base-halo            base      ECO route    .       .        .          .         125     .           closure.rst
+   held-base-named17         base      ECO route    .       .        .          .         44      .           closure.rst
+   release-9beaac0           base      sign-off     +6.5    0        +3.4       .         0       10,295      release.rst
+   release-9beaac0           final     sign-off     +5.9    0        +6.4       .         0       10,775      release.rst
+   skew-base-trial           base      ECO          +6.46   0        -8.17      .         .       .           closure.rst
+   skew-final-trial          final     ECO          +9.52   0        -7.20      .         .       .           closure.rst
+   grt-fanout-trial          base      global rt.   +30.1   .        .          0         .       .           closure.rst
+   skew-final-49771e8        final     sign-off     +9.5    0        +1.8       .         0       10,775      closure.rst
+   skew-base-49771e8         base      sign-off     +6.5    0        +3.0       .         0       10,295      closure.rst
+   grt-repeat-741fa9f        base      global rt.   .       .        .          .         .       .           closure.rst
+   route3-base-741fa9f       base      det. route   .       .        .          .         0       .           closure.rst
+   route3-base-741fa9f       base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
+   release-route3-base       base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
+   grt-final-trial           final     global rt.   +30.3   0        .          0         .       .           closure.rst
+   route-final-shared-trial  final     sign-off     +5.2    0        +0.5       .         0       11,058      closure.rst
+   trial    
+   release-1.1-part1         base      global rt.   +30.7   0        +29.5      0         .       .           release.rst
+   release-1.1-part1         final     global rt.   +30.3   0        +26.1      0         .       .           release.rst
+   release-1.1-part2         base      sign-off     +5.6    0        +3.0       .         0       10,602      release.rst
+   ========================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
 after the tree is built. Overflow is that of a trial global route on the
@@ -186,8 +191,12 @@ PASS. ``route-final-shared-trial`` is that stage routed and finished, whose
 sign-off run passed every design check and failed only its comparison with
 the recorded final layout (closure.rst, section 18); ``release-1.1-part1``
 is the release 1.1 run's first part, stopped in the base revision's
-detailed route (section 18). ``grt-final-trial`` is the final revision's global route stage with
-the base's settings, not routed (section 20).
+detailed route (section 18); its global route rows give the slack of the
+saved databases by ``make grt-slack``, and ``release-1.1-part2`` is a
+``signoff run`` of the base revision's layout from the same build, made in
+part 2 beside the final revision's finish stage (``release.rst``, section
+6). ``grt-final-trial`` is the final revision's global route stage with the
+base's settings (section 18), routed as ``route-final-shared-trial``.
 
 The records are listed below.
 
@@ -209,7 +218,8 @@ The records are listed below.
   the register spread step.
 - ``final_drop.rst``: base against final on the routed layouts of the frozen
   outline.
-- ``release.rst``: release 1.0, ``make signoff`` from a clean checkout.
+- ``release.rst``: releases 1.0 and 1.1, ``make signoff`` from a clean
+  checkout.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 

@@ -1,10 +1,12 @@
 .. ---------------------------------------------------------------------------
-.. release.rst  Release 1.0: make signoff from a clean checkout
+.. release.rst  Releases 1.0 and 1.1: make signoff from a clean checkout
 .. ---------------------------------------------------------------------------
 
 =========================
-Run record: release 1.0
+Run record: releases
 =========================
+
+Sections 1 to 5 hold release 1.0, and sections 6 onwards release 1.1.
 
 1. What was run
 ===============
@@ -159,3 +161,97 @@ base revision open on slew alone, the miss that the closure record lets
 stand after five attempts (``closure.rst``, sections 13 and 14): 33 pins at
 SS over 320 ps, worst 348 ps at FF, on the far loads of four long nets in
 the crossbar's band.
+
+6. Release 1.1: what was run
+============================
+
+Release 1.1 is commit d243b12, the first with one flow for both revisions
+(``closure.rst``, section 18). The release run is ``make signoff`` from a
+clean clone of that commit, set up as for release 1.0 (section 1): an empty
+build folder inside the clone, HOME set to a new empty folder, the
+Makefile's fixed thread counts (``NUM_CORES`` 8; global route 4, detailed
+routing 14 and the finish stage 14 threads), under ``/usr/bin/time -v``, in
+the machine's cache folder. Since release 1.0, ``make signoff`` finishes
+the base revision and writes its views while the final revision is routed.
+
+The run goes in parts across working sessions, each part the same command
+in the same clone and build folder, so that make keeps the stages that an
+earlier part completed.
+
+.. table:: The parts of the release 1.1 run (UTC)
+
+   ======  ================  ======================  ==========================================
+   Part    Start             End                     What ran
+   ======  ================  ======================  ==========================================
+   1       2026-12-28 20:03  2026-12-29 ~02:10,      synthesis to global route of both
+                             stopped                 revisions side by side (to 21:40); the
+                                                     base revision's detailed routing, held
+                                                     from 21:41 to 01:37 (process group
+                                                     stopped, so that it did not run beside
+                                                     the trial route of ``closure.rst``,
+                                                     section 18) and stopped in its first
+                                                     passes at the session's end
+   2       2026-12-29 02:11  2026-12-29 ~08:00,      the base revision's detailed routing from
+                             stopped                 its global route (02:12 to 04:16); the
+                                                     final revision's detailed routing (to
+                                                     06:24) beside the base revision's finish
+                                                     stage and views (to 05:02); the final
+                                                     revision's finish stage from 06:25,
+                                                     stopped at the session's end
+   ======  ================  ======================  ==========================================
+
+Global route on the stages' own wire estimate (``make grt-slack``, run from
+the working checkout on the clone's databases): base setup +30.7 ps and hold
++29.5 ps, final setup +30.3 ps and hold +26.1 ps, at the slow corner. The
+final revision's stage equals that of run ``grt-final-trial`` in every
+figure of its metrics file.
+
+Stage times of the base revision so far (``scripts/stage_times.py`` on the
+clone's log folder; the largest step of each stage as its peak memory):
+
+.. table:: Base revision's stage times in the release 1.1 run
+
+   ==================  ============  ===========  ==============================
+   Stage               Wall time     Peak memory  Threads, beside
+   ==================  ============  ===========  ==============================
+   Synthesis           1 min 15 s    0.8 GB       8, beside the final revision
+   Floorplan           46 s          1.0 GB       8, beside the final revision
+   Placement           7 min 0 s     1.7 GB       8, beside the final revision
+   Clock tree          9 min 2 s     2.3 GB       8, beside the final revision
+   Global route        1 h 16 min    4.0 GB       4, beside the final revision
+   Detailed routing    1 h 57 min    34.0 GB      14, alone (part 2)
+   Fill                12 s          1.1 GB       .
+   Finish: ECO,        37 min 5 s    5.0 GB       14, beside the final
+   report and GDS                                 revision's detailed routing
+   ==================  ============  ===========  ==============================
+
+The final revision's detailed routing took 2 h 15 min at 34.6 GB. Its
+routed database gives the same slack before the finish stage's ECO as the
+trial route of ``closure.rst``, section 18 (setup -87.64 ps, hold -13.42
+ps, TNS -9,327.82 ps, on the ECO's extracted wires), and the stage's first
+steps print the same lines, so its finish stage is expected to take about
+as long as the trial's (2 h 56 min).
+
+**The base revision from the release build, before the sign-off steps.**
+Since ``make signoff`` runs its sign-off steps only after both revisions'
+views, the base revision's layout was judged in part 2 by hand from the
+same build, once no router ran (06:27 to 06:44, beside the final
+revision's finish stage; 10.4 GB): ``signoff run signoff/pau.toml --out
+build/signoff/pau_look`` in the clone gave **SIGNOFF PASS** (28 passed;
+lock, frozen, antenna, rebuilt, levels and faults not applicable), setup
++5.6 ps and hold +3.0 ps, cell area 10,602 um2, power 111.8 mW, IR drop
+1.09 %, clock slew 27.5 ps, and its record check passed against the
+recorded third route (``closure.rst``, section 17). The finish stage's ECO
+(``scripts/eco_summary.py`` on the stage log): setup -66.03 ps and hold
+-15.10 ps before it, +5.63 ps and -2.04 ps on the stage's own view after
+it; 819 cells changed (495 LVT to SLVT, 217 LVT to RVT, 88 RVT to SLVT, 19
+others; by kind 454 buffers, 234 flip-flops, 122 logic cells, 9 clock
+gates); the register spread step moved 90 clock cells (54.9 to 44.9 ps).
+The own checks, run from the working checkout on the clone's database:
+``make count-hold`` 8,226 hold buffers (57 at SRAM inputs), ``make
+check-slvt`` PASS at 10.1 % of 68,194 cells, ``make check-gating`` PASS,
+``make check-skew`` PASS (47.4 ps at the slow corner, functional mode) and
+``make check-views`` 8 of 8 steps on the clone's views. These are not the
+release's verdicts, which come from the sign-off steps of ``make signoff``
+and the ``--record`` and ``--release`` runs after it.
+
