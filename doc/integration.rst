@@ -117,8 +117,7 @@ no path from them is timed. The minimum input delay is 0 on every input, and
 ports are driven and loaded as by a BUFx2 with 4 fF. Both ready outputs and
 ``out_valid`` come from flip-flops, and no combinational path runs from an
 input port to an output port. The winners of vertex ``v`` always leave on lane
-``v mod 4``, and the order between lanes is free, so the east side may take
-each lane on its own. An uncontended winner transfers at egress 9 cycles after
+``v mod 4``, and the order between lanes is free. An uncontended winner transfers at egress 9 cycles after
 its request, and every lane can transfer in every cycle.
 
 3.2 Budgets as met on the recorded layouts
@@ -332,14 +331,15 @@ After power-up the block is brought into use in this order:
 4. In the final revision, write CONFIG.MIN_MODE, and wait until STATUS.BUSY
    is 0.
 5. Write CTRL.CLEAR, and wait until STATUS.BUSY is 0 and
-   STATUS.ARRAY_VALID is 1. This takes about 256 ``clk`` cycles plus the APB
-   accesses.
+   STATUS.ARRAY_VALID is 1. With nothing in flight this takes 267 ``clk``
+   cycles, plus the APB accesses.
 6. Ingress opens, and updates can be sent.
 
 A command, CONFIG write or VERTEX_BASE write made while STATUS.BUSY is 1 ends
 with PSLVERR and is not remembered, so software waits for BUSY to fall between
-them. An APB access takes five ``pclk`` cycles in its access phase while
-``clk`` runs at 900 MHz.
+them. An APB access takes five ``pclk`` cycles in its access phase while one
+``pclk`` period lasts at least 4.5 ``clk`` periods (interface specification,
+section 3.1).
 
 7. Array validity
 =================

@@ -69,7 +69,9 @@ mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in`` is ignored.
 
 ``clk`` runs the whole datapath and the registers. ``pclk`` runs only the APB
 bridge. The two clocks are asynchronous, and ``clk`` must run whenever
-``pclk`` runs.
+``pclk`` runs. This specification holds with ``clk`` at up to 900 MHz and
+``pclk`` at up to 100 MHz, while one ``pclk`` period lasts at least 4.5
+``clk`` periods. An APB access phase then lasts five ``pclk`` cycles.
 
 3.2 Resets
 ----------
@@ -167,12 +169,12 @@ following holds. Each kind sets its own sticky bit in STATUS.
 
 .. table:: Ingress drop rules
 
-   ================================================  =====================
-   Condition                                         Sticky bit
-   ================================================  =====================
-   ``vertex[31:13]`` differs from VERTEX_BASE[31:13] STATUS.WINDOW_MISS
-   candidate parent is ``0xFFFF_FFFF``               STATUS.PARENT_ONES
-   ================================================  =====================
+   =================================================  =====================
+   Condition                                          Sticky bit
+   =================================================  =====================
+   ``vertex[31:13]`` differs from VERTEX_BASE[31:13]  STATUS.WINDOW_MISS
+   candidate parent is ``0xFFFF_FFFF``                STATUS.PARENT_ONES
+   =================================================  =====================
 
 When both hold, the request sets both bits. The local index of a kept request
 is ``vertex[12:0]``.
@@ -203,7 +205,10 @@ nothing and sends nothing.
 -----------
 
 An update can meet an earlier update to the same vertex that is still waiting
-in its bank. It is then merged and counted in MERGE_COUNT. In base mode the
+in its bank. It is then merged and counted in MERGE_COUNT. An update accepted
+while no other update or winner of its bank is waiting or in flight is read at
+the fourth edge after its acceptance, and no later update merges with it after
+that. In base mode the
 later update is dropped, because it would lose. In atomic-min mode the waiting
 update keeps the smaller of the two candidates, and on a tie the earlier one.
 Whether an update merges or is applied on its own depends on timing, so the
@@ -220,22 +225,24 @@ row or bank. The vertices ``v`` and ``v ^ 0x10`` share one row of one bank.
    =============================================  ====================================================================
    Case                                           Outcome
    =============================================  ====================================================================
-   Several updates to vertex ``v``, base mode      The first in acceptance order wins if ``v`` is unvisited, and every
+   Several updates to vertex ``v``, base mode     The first in acceptance order wins if ``v`` is unvisited, and every
                                                   later one loses, whether merged or applied. Exactly one winner for
                                                   ``v`` between two CLEARs.
-   Several updates to ``v``, atomic-min mode       The stored word ends at the minimum of its starting value and every
+   Several updates to ``v``, atomic-min mode      The stored word ends at the minimum of its starting value and every
                                                   accepted candidate. A candidate can win only if it is below the
                                                   starting word and below every candidate accepted before it for
                                                   ``v``. The smallest candidate wins if it is below the starting word.
                                                   A candidate with a later, smaller one may or may not be sent. The
                                                   winners of ``v`` leave in the order they were applied, so their
                                                   candidates strictly decrease.
-   Updates to both halves of one row               Independent: each half follows the rules above, and neither half's
+   Updates to both halves of one row              Independent: each half follows the rules above, and neither half's
                                                   write changes the other's word.
-   An update to a row whose write is pending       Sees the pending write, as if the earlier update had completed.
-   Updates to different vertices of one bank       Independent. Their winners leave in the order applied.
-   Updates to different banks                      Independent. The order of their winners is free.
-   Updates in the same cycle on several lanes      As above, in acceptance order (lane 0 first).
+   An update to a row whose write is pending      Sees the pending write, as if the earlier update had completed.
+   Updates to different vertices of one bank      Independent. A bank applies its updates in acceptance order, and a
+                                                  merged update in the place of the update that it joined. Their
+                                                  winners leave in the order applied.
+   Updates to different banks                     Independent. The order of their winners is free.
+   Updates in the same cycle on several lanes     As above, in acceptance order (lane 0 first).
    =============================================  ====================================================================
 
 Every winner leaves the egress exactly once, and no update is lost or applied
@@ -257,7 +264,9 @@ data of a lane whose ``out_valid`` is 0 is undefined.
 Winners of bank ``b`` (``b = v[3:0]``) always leave on lane ``b mod 4``, so lane
 ``j`` carries the vertices with ``v mod 4 = j``. Within a lane, the winners of
 one bank leave in the order in which the bank applied them. The order between
-banks on one lane, and between lanes, is free.
+banks on one lane, and between lanes, is free. A lane held with ``out_ready``
+at 0 stops, once its banks' buffers are full, the ingress and so every other
+lane, so ``out_ready`` of one lane must not wait for a word on another.
 
 6.2 Latency
 -----------
@@ -330,7 +339,9 @@ ignore writes.
 
 In the base revision the address 0x008 is unmapped.
 
-The counters follow the traffic a few cycles late. They are exact once
+The counters follow the traffic a few cycles late: UPDATE_COUNT includes an
+update, and WINNER_COUNT a winner, at most three ``clk`` cycles after its
+transfer. They are exact once
 STATUS.BUSY has fallen after a command, and whenever no update is in flight.
 An update counts in UPDATE_COUNT once it has passed the ingress checks.
 
@@ -355,7 +366,8 @@ table. A read that ends with PSLVERR returns 0.
    ================================================================  ================
 
 A write to CTRL that ends with PSLVERR applies none of its bits, COUNT_CLEAR
-included. A write of COUNT_CLEAR alone is accepted at any time.
+included. A write of COUNT_CLEAR alone is accepted at any time outside a core
+reset.
 
 8. Commands
 ===========
@@ -376,15 +388,16 @@ new value once BUSY has fallen.
 
 At the quiescent point, all ones is written to every word of the array. Once
 the last row is written, STATUS.ARRAY_VALID is set. BUSY and CLEARING then fall, and ingress resumes.
-CLEAR takes about 256 cycles after the quiescent point. The counters are not
-changed.
+With nothing in flight, ``req_ready`` is 0 for 267 cycles from its fall to its
+rise during a CLEAR. The counters are not changed.
 
 8.3 DRAIN
 ---------
 
 At the quiescent point, every word is sent out in the order of section 6.3, at
 four words a cycle while every ``out_ready`` is 1. BUSY and DRAINING fall once
-the last word has left the egress ports, and ingress resumes. The array is not
+the last word has left the egress ports, and ingress resumes: ``req_ready``
+rises at most 12 cycles after the last word has transferred. The array is not
 changed. A DRAIN takes at least 2,048 cycles after the quiescent point.
 
 8.4 CONFIG and VERTEX_BASE
@@ -399,7 +412,7 @@ a changed base and no update is applied under a changed mode. BUSY then falls.
 Only one command, CONFIG write or VERTEX_BASE write is waiting or running at a
 time. Another one written while STATUS.BUSY is 1 ends with PSLVERR and is not
 remembered (section 7.1). COUNT_CLEAR, reads and writes of STATUS can be made
-at any time. A core reset ends every command at once.
+at any time outside a core reset. A core reset ends every command at once.
 
 9. Performance
 ==============

@@ -34,11 +34,11 @@ repeat it. The main figures are listed in the following table.
    Ingress                                     8 lanes of 64 bits, west edge
    Egress                                      4 lanes of 64 bits, east edge
    Banks                                       16, one ``fakeram_256x64`` each
-   Merge depth (``MERGE_DEPTH``)               4, within 2 to 6
+   Merge depth (``MERGE_DEPTH``)               2 (RTL)
    Uncontended latency                         9 cycles (limit 10)
-   Sustained acceptance, random destinations   about 6.3 a cycle (estimate)
+   Sustained acceptance, random destinations   5.71 a cycle (bench, section 11.1)
    Cells, base                                 about 47,000 (estimate)
-   Flip-flops, base                            about 13,800 (count from the RTL)
+   Flip-flops, base                            12,451 (flow netlist, section 11.1)
    ==========================================  ==================================
 
 2. Units and pipeline
@@ -287,7 +287,8 @@ table.
 
 BUSY falls on the return to IDLE. The accept enable sent to the ingress is a
 register loaded with ``!BUSY && ARRAY_VALID`` of the next state. A CLEAR takes
-256 cycles after the quiescent point, and a DRAIN at least 2,048.
+259 cycles from the quiescent point to the fall of BUSY (256 row writes and
+the start and done handshakes), and a DRAIN at least 2,048.
 
 4.2 Quiescent point
 -------------------
@@ -358,11 +359,12 @@ edge. The bridge sees the synchronized acknowledge, loads ``pready``,
 request. The core drops ``core_ack`` once it sees the request low, and the
 bridge waits for that before the next transfer.
 
-The core side performs an access within about 4.5 ns of the request, which is
-inside one ``pclk`` period. The access phase therefore lasts five ``pclk``
-cycles (four wait states), and back-to-back accesses add no further wait. This
-is derived from the synchronizer depths and holds while ``clk`` runs at 900
-MHz.
+The core side performs an access within four ``clk`` periods of the request
+and the register delays (about 4.5 ns at 900 MHz), which is inside one
+``pclk`` period. The access phase therefore lasts five ``pclk`` cycles (four
+wait states), and back-to-back accesses add no further wait. This is derived
+from the synchronizer depths and holds while one ``pclk`` period lasts at
+least 4.5 ``clk`` periods, as at 900 and 100 MHz.
 
 5.3 Resets
 ----------
@@ -417,7 +419,8 @@ synchronized reset is then high for at least three cycles.
 
 ``presetn``, 4 ``pclk`` cycles with ``clk`` running
    The bridge holds ``bridge_request`` at 0 from its first reset edge. The core
-   sees the request low and drops ``core_ack`` within about 4.5 ns, including
+   sees the request low and drops ``core_ack`` within four ``clk`` periods
+   (about 4.5 ns at 900 MHz), including
    an access that it had just started. The bridge's acknowledge synchronizer
    then samples 0 at the second and third reset edges, so the handshake is idle
    in both domains when the bridge leaves reset.
@@ -918,6 +921,7 @@ at depth 2.
 ------------------------------
 
 The uncontended latency is 9 cycles (section 2.2), measured by the bench's
-latency run (FIGURE ``latency_cycles``). A CLEAR takes 256 cycles after the
-quiescent point. A DRAIN takes 2,048 cycles at four words a cycle, plus the
-pipeline. An APB access takes five ``pclk`` cycles in its access phase.
+latency run (FIGURE ``latency_cycles``). A CLEAR takes 259 cycles from the
+quiescent point to the fall of BUSY. A DRAIN takes 2,048 cycles at four words
+a cycle, plus the pipeline. An APB access takes five ``pclk`` cycles in its
+access phase.

@@ -220,6 +220,8 @@ The records are listed below.
   outline.
 - ``release.rst``: releases 1.0 and 1.1, ``make signoff`` from a clean
   checkout.
+- ``port_figures.rst``: the command and counter figures of the interface
+  specification, from bench traces and the RTL.
 - ``signoff.csv``: the figures of the recorded sign-off runs, written by
   ``signoff run --record``.
 

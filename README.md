@@ -156,8 +156,9 @@ specification:
   port reset, which differs only when `clk` is slower than `pclk`.
 
 Known weaknesses: the testbench does not check the order of winners of
-different vertices within one bank (the specification leaves it free), nor
-the length of a CLEAR. The four-state check does not catch a missing reset on
+different vertices within one bank, the length of a CLEAR, the time from a
+DRAIN's last word to the rise of `req_ready`, the counters' lag (it reads
+them only at rest), or when an update can no longer merge. The four-state check does not catch a missing reset on
 the `req_ready` or `pready` flip-flops themselves. The scan check shifts in
 zero-delay simulation with both clocks in phase, and does not check capture.
 `make check-gating` decides which flip-flops hold through a multiplexer from
