@@ -91,10 +91,11 @@ without the 16 SRAMs (11,235.8 um2).
    release-route3-base       base      sign-off     +5.4    0        +3.9       .         0       10,602      closure.rst
    grt-final-trial           final     global rt.   +30.3   0        .          0         .       .           closure.rst
    route-final-shared-trial  final     sign-off     +5.2    0        +0.5       .         0       11,058      closure.rst
-   trial    
    release-1.1-part1         base      global rt.   +30.7   0        +29.5      0         .       .           release.rst
    release-1.1-part1         final     global rt.   +30.3   0        +26.1      0         .       .           release.rst
    release-1.1-part2         base      sign-off     +5.6    0        +3.0       .         0       10,602      release.rst
+   release-1.1-start2        base      global rt.   +30.7   0        +29.5      0         .       .           release.rst
+   release-1.1-start2        final     global rt.   +30.3   0        +26.1      0         .       .           release.rst
    ========================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired
@@ -195,7 +196,9 @@ detailed route (section 18); its global route rows give the slack of the
 saved databases by ``make grt-slack``, and ``release-1.1-part2`` is a
 ``signoff run`` of the base revision's layout from the same build, made in
 part 2 beside the final revision's finish stage (``release.rst``, section
-6). ``grt-final-trial`` is the final revision's global route stage with the
+6). ``release-1.1-start2`` is the release 1.1 run started again from a new
+clone after the first start's build folder was lost (``release.rst``, section
+7), with its global route slack by ``make grt-slack``. ``grt-final-trial`` is the final revision's global route stage with the
 base's settings (section 18), routed as ``route-final-shared-trial``.
 
 The records are listed below.

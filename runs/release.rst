@@ -255,3 +255,56 @@ check-slvt`` PASS at 10.1 % of 68,194 cells, ``make check-gating`` PASS,
 release's verdicts, which come from the sign-off steps of ``make signoff``
 and the ``--record`` and ``--release`` runs after it.
 
+
+7. Release 1.1: second start
+============================
+
+The machine was replaced before part 3 could run, and the cache folder with
+the clone and its build folder was lost. The release run was therefore
+started again, from a new clean clone of the same commit d243b12 with an
+empty build folder, set up as in section 6. The figures of section 6 stay as
+the record of the first start; the release's verdicts come from the second.
+
+.. table:: The parts of the second start (UTC)
+
+   ======  ================  ======================  ==========================================
+   Part    Start             End                     What ran
+   ======  ================  ======================  ==========================================
+   1       2026-12-29 15:32  2026-12-29 17:37,       ``make signoff``: synthesis to global
+                             stopped                 route of both revisions side by side (to
+                                                     17:35); stopped by hand 3 minutes into
+                                                     the base revision's detailed routing
+   2       2026-12-29 17:38  running                 ``make REV=final route``, then ``make
+                                                     REV=base route`` beside ``make REV=final
+                                                     views``
+   ======  ================  ======================  ==========================================
+
+Part 1 was stopped, and part 2 runs the Makefile's own stage targets (the
+ones that ``make signoff`` calls, with the same thread counts), in order to
+route the final revision first. The final revision's finish stage takes
+about 3 hours (section 6) and its route about 2 h 15 min, and neither fits
+beside the other route in one working session in ``make signoff``'s order;
+with the final revision routed first, its finish stage runs beside the base
+revision's route. The stages repeat exactly at a fixed thread count, so the
+order does not change the layouts. The last part is ``make signoff`` again,
+which keeps the stages already built and runs the sign-off steps.
+
+Both global route databases give the same slack as in the first start
+(``make grt-slack`` from the working checkout on the clone's databases): base
+setup +30.7 ps and hold +29.5 ps, final setup +30.3 ps and hold +26.1 ps.
+The stages to global route took longer than in the first start, as given in
+the following table (from the ``Elapsed time`` line of each step's log; the
+local CI run, two Verilator builds of the bench and short bench simulations
+ran beside them, in all about 30 minutes).
+
+.. table:: Stages to global route in the second start
+
+   ============  ====================  ====================  ====================
+   Stage         Base                  Final                 Base, first start
+   ============  ====================  ====================  ====================
+   Synthesis     2 min 20 s, 0.8 GB    2 min 24 s, 0.8 GB    1 min 15 s
+   Floorplan     1 min 27 s, 1.0 GB    1 min 26 s, 1.1 GB    46 s
+   Placement     8 min 13 s, 1.7 GB    8 min 28 s, 1.6 GB    7 min 0 s
+   Clock tree    12 min 12 s, 2.3 GB   10 min 13 s, 2.3 GB   9 min 2 s
+   Global route  1 h 38 min, 4.0 GB    1 h 40 min, 4.2 GB    1 h 16 min
+   ============  ====================  ====================  ====================

@@ -29,17 +29,17 @@ the west edge, egress on the east edge. The RTL, the outline (a die of
   commit d243b12, in which both revisions are built by one flow (the global
   route settings that gave the base revision its first SIGNOFF PASS are now
   shared, and the ECOs that drew wires again are gone; runs/closure.rst,
-  section 18). It runs in parts across working sessions, as release 1.0 did
-  (runs/release.rst, section 6). Parts 1 and 2 built the base revision to
-  its views and routed the final revision; part 2 was stopped in the final
-  revision's finish stage. `signoff run` on the base revision's layout from
-  that build, by hand before the sign-off steps, gave SIGNOFF PASS (setup
-  +5.6 ps, hold +3.0 ps). Its figures will replace those below when the
-  build and its sign-off steps end. Before it, the final revision's database
-  from the shared settings was routed and finished once (run
+  section 18). It runs in parts across working sessions, as release 1.0 did.
+  A first start built the base revision to its views and routed the final
+  revision (runs/release.rst, section 6); `signoff run` on its base layout,
+  by hand, gave SIGNOFF PASS (setup +5.6 ps, hold +3.0 ps). Its build folder
+  was lost with the machine, so the run was started again from a new clone
+  of the same commit (runs/release.rst, section 7). Its global route gives
+  the same slack as the first start's. The figures below will be replaced
+  when the build and its sign-off steps end. Before it, the final revision's
+  database from the shared settings was routed and finished once (run
   route-final-shared-trial): every design check of `signoff run` passed
-  (setup +5.2 ps, hold +0.5 ps) and `make check-views` passed 8 of 8; the
-  release build's final route gives the same slack before its ECO.
+  (setup +5.2 ps, hold +0.5 ps) and `make check-views` passed 8 of 8.
 - **Recorded layouts** (runs/signoff.csv): both revisions give SIGNOFF PASS,
   `signoff/pending` is empty. Base: run route3-base-741fa9f, the base's third
   route, also passing `signoff run --release`. Final: run skew-final-49771e8,
@@ -84,8 +84,7 @@ layouts.
 
 ## What is open
 
-- **Release 1.1 build.** Not yet ended; see Status. Part 3 starts with the
-  final revision's finish stage.
+- **Release 1.1 build.** Not yet ended; see Status.
 - **Finish stage time.** On the final revision with the shared settings the
   finish stage took 2 h 56 min (37 min on the base revision in the release
   build). Its register spread step ended on its cap of 100 changes at
