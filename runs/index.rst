@@ -96,6 +96,7 @@ without the 16 SRAMs (11,235.8 um2).
    release-1.1-part2         base      sign-off     +5.6    0        +3.0       .         0       10,602      release.rst
    release-1.1-start2        base      global rt.   +30.7   0        +29.5      0         .       .           release.rst
    release-1.1-start2        final     global rt.   +30.3   0        +26.1      0         .       .           release.rst
+   release-1.1-start2        final     det. route   .       .        .          .         0       .           release.rst
    ========================  ========  ===========  ======  =======  =========  ========  ======  ==========  ============================
 
 Hold before the clock tree is reported for reference only. It is repaired

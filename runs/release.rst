@@ -274,9 +274,11 @@ the record of the first start; the release's verdicts come from the second.
                              stopped                 route of both revisions side by side (to
                                                      17:35); stopped by hand 3 minutes into
                                                      the base revision's detailed routing
-   2       2026-12-29 17:38  running                 ``make REV=final route``, then ``make
-                                                     REV=base route`` beside ``make REV=final
-                                                     views``
+   2       2026-12-29 17:38  2026-12-29 ~21:25,      ``make REV=final route`` (to 20:05),
+                             stopped                 then ``make REV=base route`` beside
+                                                     ``make REV=final views`` (its finish
+                                                     stage), both stopped at the session's
+                                                     end
    ======  ================  ======================  ==========================================
 
 Part 1 was stopped, and part 2 runs the Makefile's own stage targets (the
@@ -308,3 +310,14 @@ ran beside them, in all about 30 minutes).
    Clock tree    12 min 12 s, 2.3 GB   10 min 13 s, 2.3 GB   9 min 2 s
    Global route  1 h 38 min, 4.0 GB    1 h 40 min, 4.2 GB    1 h 16 min
    ============  ====================  ====================  ====================
+
+The final revision's detailed routing took 2 h 27 min at 34.0 GB (``Elapsed
+time`` line of its log), with no violation after its 8th pass, against 2 h
+15 min in the first start. Its finish stage started at 20:05 and printed the
+same slack before the ECO as in the first start and the trial (setup -87.64
+ps, hold -13.42 ps, TNS -9,327.82 ps); its setup passes then changed 1,056
+cells to SLVT, and the register spread was 80.7 ps before the spread step
+(these two were not compared with the first start, whose logs were lost). It
+and the base revision's route were stopped at the end of the
+session, so the next part starts both again from the final revision's
+routed database and the base revision's global route database.

@@ -35,7 +35,9 @@ the west edge, egress on the east edge. The RTL, the outline (a die of
   by hand, gave SIGNOFF PASS (setup +5.6 ps, hold +3.0 ps). Its build folder
   was lost with the machine, so the run was started again from a new clone
   of the same commit (runs/release.rst, section 7). Its global route gives
-  the same slack as the first start's. The figures below will be replaced
+  the same slack as the first start's, and its final revision is routed
+  with no violation; the next part runs that revision's finish stage beside
+  the base revision's route, then `make signoff` again. The figures below will be replaced
   when the build and its sign-off steps end. Before it, the final revision's
   database from the shared settings was routed and finished once (run
   route-final-shared-trial): every design check of `signoff run` passed
